@@ -466,16 +466,19 @@ sideways along the strip.
 The straps take 18.2% of the M6 tracks and 18.1% of the M7 tracks, within
 the specification's 20% (``scripts/strap_share.tcl``). The supply is assumed
 to come from the shader engine's bump pads, 16 um square on a 50 um pitch
-for each rail. Both rails share pad columns, centred on the core so that
-each column falls over an SRAM pair, and the VSS rows lie 25 um above the
-VDD rows, with one row of each rail across the SRAM strip. Sign-off is fed
-at the points under each pad. Each SRAM is taken at 3 mW, its full access
-rate, and the logic at 1.6 W/mm2 for the floorplan analysis
-(``flow/ir_floorplan.tcl``). On the 132.3 um tall core of an earlier
-netlist this gave 1.83% on VDD and 1.84% on VSS. On the current 127.7 um
-core the lowest VDD pad row lies 46 um above the south edge and VDD drops
-3.14%, so the pad rows and the outline must be chosen together at RTL
-freeze (``runs/ir_floorplan.rst``).
+for each rail. Both rails share three pad rows, centred on the core height
+so that the outer rows lie 14 um inside the south and north edges and the
+top row crosses the SRAM strip. The VDD columns are centred on the core
+width and the VSS columns lie half a pitch east of them, so VDD has six
+columns and VSS five, the outer VSS columns 27.5 um inside the east and
+west edges. Sign-off is fed at the points under each pad. Each SRAM is
+taken at 3 mW, its full access rate, and the logic at 1.6 W/mm2 for the
+floorplan analysis (``flow/ir_floorplan.tcl``). On the frozen core this
+gives 1.61% on VDD and 2.98% on VSS, at the east edge rows, so VSS is over
+the 2.5% limit in this estimate. Rows of pads 25 um apart for the two rails,
+as first planned, left the lowest VDD row 46 um above the south edge and
+gave 3.14% on VDD (``runs/ir_floorplan.rst``). Sign-off judges the drop at
+the workload's own power.
 
 For sign-off, each SRAM's power is exactly 3 mW: ``flow/sram_power_lib.tcl``
 makes a run-time copy of the SRAM Liberty with its access energy set to

@@ -1,10 +1,12 @@
 # Floorplan stage: outline, rows, tracks, SRAM strip, taps, pins, scan flops
 
-# Outline targets, fixed at RTL freeze
+# Outline targets
+# The core was sized at RTL freeze from the frozen netlist at 50% and 2:1,
+# and is fixed from then on. A later netlist only reports what it would need.
 set utilization 0.50
 set aspect_ratio 2.0
-set frozen_core_width 0.0
-set frozen_core_height 0.0
+set frozen_core_width 255.096
+set frozen_core_height 127.710
 set core_margin 2.16
 
 # SRAM strip
@@ -53,12 +55,13 @@ set site_width 0.054
 set row_height 0.270
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
+set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+puts [format "floorplan: this netlist at %.0f%% and %.1f:1 needs a core of %.3f x %.3f um" \
+  [expr {$utilization * 100}] $aspect_ratio $core_width $core_height]
 if {$frozen_core_width > 0} {
   set core_width $frozen_core_width
   set core_height $frozen_core_height
-} else {
-  set core_width [expr {ceil($core_height * $aspect_ratio / $site_width) * $site_width}]
-  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

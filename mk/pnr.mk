@@ -11,7 +11,7 @@ SDC ?= constraints/func.sdc
 export PLATFORM_DIR NETLIST SDC
 export RESULTS_DIR := $(PNR)
 
-.PHONY: floorplan pdn ir-floorplan strap-share place check-floorplan pin-order
+.PHONY: floorplan pdn ir-floorplan strap-share place check-floorplan pin-order pad-sources
 
 floorplan: $(PNR)/1_floorplan.odb
 pdn: $(PNR)/2_pdn.odb
@@ -64,3 +64,8 @@ $(PNR)/strap_share.rpt: scripts/strap_share.tcl $(PNR)/2_pdn.odb
 
 check-floorplan: $(PNR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl -log $(PNR)/check_floorplan.log
+
+# Feed points under the bump pads for sign-off, from the last IR analysis
+pad-sources:
+	test -s $(PNR)/pad_sources.toml
+	cp $(PNR)/pad_sources.toml signoff/harbinger_oau.sources.toml
