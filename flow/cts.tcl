@@ -229,10 +229,9 @@ set ::clock_tree_built 1
 read_sdc $::env(ROUTE_SDC)
 
 # Repair
-# Setup first in the functional mode. Hold then runs with scan_en free, so
-# that the shift paths through the chains are repaired at the same time; both
-# modes share the hold edge. The margin covers the gap to extracted timing
-# and the few picoseconds more that the block loses inside the top.
+# Setup first in the functional mode, then hold in both modes. The hold
+# margin covers the gap to extracted timing and the few picoseconds more
+# that the block loses inside the top.
 # The functional SDC holds scan_en at 0, and repair_design leaves a constant
 # net alone, so the SE pins of every flop and gate would stay on one
 # unbuffered net. We lift the case analysis while repairing.
@@ -246,8 +245,14 @@ read_sdc $::env(ROUTE_SDC)
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 800 -verbose
 detailed_placement
 
+# Hold runs twice: on the functional paths with scan_en held low, then on
+# the shift paths through the chains with it held high. Sign-off times
+# scan_en only as a constant in both modes, so its own paths to the SE pins
+# are left alone. With scan_en free instead, the first trial stopped with
+# an SE pin as its worst hold endpoint after 16,000 buffers.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 20 -verbose
+set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 20 -verbose
 read_sdc $::env(ROUTE_SDC)
 detailed_placement

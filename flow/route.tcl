@@ -89,8 +89,9 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 800 -verbose
 
-# Hold with scan_en free, as at the tree stage, so the shift paths are covered
-unset_case_analysis [get_ports scan_en]
+# Hold in the functional mode, then on the shift paths, as at the tree stage
+repair_timing -hold -hold_margin 20 -verbose
+set_case_analysis 1 [get_ports scan_en]
 repair_timing -hold -hold_margin 20 -verbose
 read_sdc $::env(ROUTE_SDC)
 
@@ -146,7 +147,9 @@ exec klayout -b -r $results/5_1_grt.picture.py
 
 # Gate to detailed routing
 # Detailed routing takes about half of the run at this size, so it starts
-# only with no overflow left and the slow corner within 25 ps of the period.
+# only with no overflow left and the slow corner within 100 ps of the
+# period. Closer misses are taken to the routed database, where the
+# extracted figures and sign-off show every class of violation at once.
 set overflow 0
 if {[file exists $results/5_route.congestion_repaired.rpt]} {
   set overflow [llength [regexp -all -inline {violation type} \
@@ -155,7 +158,7 @@ if {[file exists $results/5_route.congestion_repaired.rpt]} {
 }
 set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -sort_by_slack] 0] slack]
 puts [format "route: %d congested gcells after repair, slow-corner setup %.1f ps" $overflow $setup]
-if {$overflow > 0 || $setup < -25} {
+if {$overflow > 0 || $setup < -100} {
   error "route: stopped after global route; see $results/5_1_grt.units.rpt"
 }
 

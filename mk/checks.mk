@@ -5,19 +5,37 @@ CHECK_PLATFORM ?= build/platform/asap7_m7
 CHECK_LIBS := $(CHECK_PLATFORM)/lib/NLDM
 CHECK_PYTHON ?= $(PYTHON_EXE)
 
-STACK_GDS ?= build/pnr/6_final.gds
-SLVT_INPUT ?= build/pnr/6_final.odb
+FINAL ?= build/route
+STACK_GDS ?= $(FINAL)/6_final.gds
+SLVT_INPUT ?= $(FINAL)/6_final.odb
 SLVT_LIMIT_PCT ?= 35
-SCAN_ODB ?= build/pnr/6_final.odb
+SCAN_ODB ?= $(FINAL)/6_final.odb
 SCAN_CHAINS ?= build/pnr/scan_chains.txt
 RESET_NETLIST ?= build/synth/harbinger_oau.synth.v
+LAYERS_DEF ?= $(FINAL)/6_final.def
+STRAP_ODB ?= $(FINAL)/6_final.odb
+FLOORPLAN_ODB ?= $(FINAL)/6_final.odb
+CHECK_OPENROAD := openroad -exit -no_init -threads 1
 
-.PHONY: checks check-stack-gds check-slvt check-scan-shift check-reset-x check-reset-x-netlist
-.PHONY: checks-bad-inputs check-stack-gds-bad check-slvt-bad check-scan-shift-swapped check-scan-shift-bypass check-reset-x-bad
+.PHONY: checks check-stack-gds check-strap-share check-slvt check-floorplan-final check-layers check-pad-sources
+.PHONY: check-scan-shift check-reset-x check-reset-x-netlist
+.PHONY: checks-bad-inputs check-stack-gds-bad check-strap-share-bad check-slvt-bad check-floorplan-bad check-layers-bad
+.PHONY: check-scan-shift-swapped check-scan-shift-bypass check-reset-x-bad
 
-checks: check-stack-gds check-slvt check-scan-shift check-reset-x check-reset-x-netlist
+CHECK_LIST := check-stack-gds check-strap-share check-slvt check-floorplan-final check-layers check-pad-sources \
+  check-scan-shift check-reset-x check-reset-x-netlist
 
-checks-bad-inputs: check-stack-gds-bad check-slvt-bad check-scan-shift-swapped check-scan-shift-bypass check-reset-x-bad
+# Every check runs, and the target fails at the end if any of them failed
+checks:
+	@failed=""; \
+	for check in $(CHECK_LIST); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
+	echo "checks: PASS ($(words $(CHECK_LIST)) checks)"
+
+checks-bad-inputs: check-stack-gds-bad check-strap-share-bad check-slvt-bad check-floorplan-bad check-layers-bad \
+  check-scan-shift-swapped check-scan-shift-bypass check-reset-x-bad
 
 # Stack
 check-stack-gds:
@@ -29,6 +47,50 @@ check-stack-gds-bad:
 	! $(MAKE) --no-print-directory check-stack-gds STACK_GDS=tests/cases/stack_gds_m8.gds > $(CHECKS)/stack/bad.log 2>&1
 	grep -q 'M8 .*ABOVE M7' $(CHECKS)/stack/bad.log
 	@echo "check-stack-gds-bad: failed on the M8 shape, as it must"
+
+# Grid share of the M6 and M7 tracks on the routed block
+check-strap-share:
+	@mkdir -p $(CHECKS)/strap
+	RESULTS_DIR=$(CHECKS)/strap ODB=$(STRAP_ODB) $(CHECK_OPENROAD) scripts/strap_share.tcl
+
+# tests/cases/strap_share_wide.tcl widens every VDD strap on M7 fourfold
+check-strap-share-bad:
+	@mkdir -p $(CHECKS)/strap_bad
+	IN_ODB=build/pnr/2_pdn.odb OUT_ODB=$(CHECKS)/strap_bad/wide.odb $(CHECK_OPENROAD) tests/cases/strap_share_wide.tcl \
+	  > $(CHECKS)/strap_bad/write.log 2>&1
+	! RESULTS_DIR=$(CHECKS)/strap_bad ODB=$(CHECKS)/strap_bad/wide.odb $(CHECK_OPENROAD) scripts/strap_share.tcl \
+	  > $(CHECKS)/strap_bad/bad.log 2>&1
+	grep -q 'M7: .*over the specification' $(CHECKS)/strap_bad/bad.log
+	@echo "check-strap-share-bad: failed on the widened M7 straps, as it must"
+
+# Outline, SRAM placement, pins, chains and layers on the routed block
+check-floorplan-final:
+	ODB=$(FLOORPLAN_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+
+# tests/cases/floorplan_square_die.tcl makes the placed block's die square
+check-floorplan-bad:
+	@mkdir -p $(CHECKS)/floorplan_bad
+	IN_ODB=build/pnr/3_place.odb OUT_ODB=$(CHECKS)/floorplan_bad/square.odb \
+	  $(CHECK_OPENROAD) tests/cases/floorplan_square_die.tcl > $(CHECKS)/floorplan_bad/write.log 2>&1
+	! ODB=$(CHECKS)/floorplan_bad/square.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl > $(CHECKS)/floorplan_bad/bad.log 2>&1
+	grep -q '^outline *FAIL' $(CHECKS)/floorplan_bad/bad.log
+	@echo "check-floorplan-bad: failed on the square die, as it must"
+
+# Signal and supply wires by layer in the routed DEF
+check-layers:
+	$(CHECK_PYTHON) scripts/check_layers.py $(LAYERS_DEF)
+
+# tests/cases/layers_bad.def has signal wires on M1 and M8 and a supply stripe on M4
+check-layers-bad:
+	@mkdir -p $(CHECKS)/layers
+	! $(CHECK_PYTHON) scripts/check_layers.py tests/cases/layers_bad.def > $(CHECKS)/layers/bad.log 2>&1
+	grep -q 'signal wire on M8' $(CHECKS)/layers/bad.log
+	grep -q 'supply wire on M4' $(CHECKS)/layers/bad.log
+	@echo "check-layers-bad: failed on the M8 signal wire and the M4 stripe, as it must"
+
+# The committed feed points must be those of the current floorplan
+check-pad-sources:
+	cmp build/pnr/pad_sources.toml signoff/harbinger_oau.sources.toml
 
 # SLVT share
 check-slvt:

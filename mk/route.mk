@@ -1,7 +1,7 @@
 # Clock tree, routing and finishing, each stage from the previous database
 
 ROUTE := $(BUILD)/route
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= $(THREADS)
 ROUTE_OPENROAD := openroad -threads $(ROUTE_THREADS) -exit -no_init
 ROUTE_SDC_FILES := constraints/func.sdc constraints/harbinger_oau.sdc
 

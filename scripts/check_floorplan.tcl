@@ -1,10 +1,11 @@
-# Holds the placed block and the flow's settings to the floorplan and scan
-# targets. Reads $ODB (else build/pnr/3_place.odb) and the floorplan beside it.
+# Holds the placed or routed block and the flow's settings to the floorplan
+# and scan targets. Reads $ODB (else build/pnr/3_place.odb), and the
+# floorplan and chain list from the placement folder.
 
 set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/pnr"}]
 set placed [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/3_place.odb"}]
-set floorplanned [file join [file dirname $placed] 1_floorplan.odb]
-set chain_file [file join [file dirname $placed] scan_chains.txt]
+set floorplanned $results/1_floorplan.odb
+set chain_file $results/scan_chains.txt
 set failures 0
 
 proc check {name ok detail} {
@@ -58,6 +59,10 @@ set core [$block getCoreArea]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 check outline [expr {abs($ratio - 2.0) <= 0.02 && [$die dx] > [$die dy]}] \
   [format "core %.2f x %.2f um (%.3f:1), long edge south" [microns [$core dx]] [microns [$core dy]] $ratio]
+set frozen_width [setting flow/floorplan.tcl frozen_core_width]
+set frozen_height [setting flow/floorplan.tcl frozen_core_height]
+check frozen [expr {abs([microns [$core dx]] - $frozen_width) < 0.001 && abs([microns [$core dy]] - $frozen_height) < 0.001}] \
+  [format "core %.3f x %.3f um, frozen at %.3f x %.3f um" [microns [$core dx]] [microns [$core dy]] $frozen_width $frozen_height]
 
 # SRAM placement and keep-outs
 set halo_side [expr {round([setting flow/floorplan.tcl halo_side] * [$block getDbUnitsPerMicron])}]
