@@ -446,7 +446,8 @@ the rails and to the SRAMs' M4 supply pins.
      - rails
      - 0.018 um, 0.54 um
    * - M6 over logic
-     - straps on rails of their own net
+     - straps on rails of their own net, 0.544 um wide within 30 um of the
+       east and west edges
      - 0.288 um, 4.86 um
    * - M6 over the SRAM strip
      - straps along the SRAM supply pins, joined from the west SRAM to the
@@ -463,7 +464,7 @@ afterwards, with the same via as pdngen's. Without the joins, an SRAM away
 from a pad column dropped 31 to 52 mV, because no metal carried its current
 sideways along the strip.
 
-The straps take 18.2% of the M6 tracks and 18.1% of the M7 tracks, within
+The straps take 19.9% of the M6 tracks and 18.8% of the M7 tracks, within
 the specification's 20% (``scripts/strap_share.tcl``). The supply is assumed
 to come from the shader engine's bump pads, 16 um square on a 50 um pitch
 for each rail. Both rails share three pad rows, centred on the core height
@@ -474,10 +475,11 @@ columns and VSS five, the outer VSS columns 27.5 um inside the east and
 west edges. Sign-off is fed at the points under each pad. Each SRAM is
 taken at 3 mW, its full access rate, and the logic at 1.6 W/mm2 for the
 floorplan analysis (``flow/ir_floorplan.tcl``). On the frozen core this
-gives 1.61% on VDD and 2.98% on VSS, at the east edge rows, so VSS is over
-the 2.5% limit in this estimate. Rows of pads 25 um apart for the two rails,
-as first planned, left the lowest VDD row 46 um above the south edge and
-gave 3.14% on VDD (``runs/ir_floorplan.rst``). Sign-off judges the drop at
+gives 1.61% on VDD and 2.46% on VSS, at the east edge rows. The outer VSS
+columns feed those rows sideways along M6, which is why the logic straps
+are widened near the east and west edges. Rows of pads 25 um apart for the
+two rails, as first planned, left the lowest VDD row 46 um above the south
+edge and gave 3.14% on VDD (``runs/ir_floorplan.rst``). Sign-off judges the drop at
 the workload's own power.
 
 For sign-off, each SRAM's power is exactly 3 mW: ``flow/sram_power_lib.tcl``

@@ -204,4 +204,37 @@ foreach net_name {VDD VSS} {
 }
 puts "pdn: $runs M6 runs over the logic west of the strip, $vias new M6-M7 vias"
 
+# Wider M6 at the east and west edges
+# The outer VSS pad columns lie 27.5 um inside the east and west edges, so
+# the row ends there are fed sideways along M6. Within 30 um of either edge
+# every logic strap of both rails is widened to the SRAM straps' 0.544 um.
+set edge_zone [expr {round(30.0 * $dbu)}]
+set core_box [$block getCoreArea]
+set half_wide [expr {round($strap_width * $dbu) / 2}]
+set widened 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set logic_straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDY] == round($spread_width * $dbu)} {
+        lappend logic_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach strap $logic_straps {
+    lassign $strap x0 y0 x1 y1
+    set centre [expr {($y0 + $y1) / 2}]
+    foreach {start stop} [list $x0 [expr {min($x1, [$core_box xMin] + $edge_zone)}] \
+                               [expr {max($x0, [$core_box xMax] - $edge_zone)}] $x1] {
+      if {$stop > $start} {
+        odb::dbSBox_create $swire $m6 $start [expr {$centre - $half_wide}] $stop [expr {$centre + $half_wide}] STRIPE
+        incr widened
+      }
+    }
+  }
+}
+puts "pdn: $widened M6 logic strap ends widened at the east and west edges"
+
 write_db $results/2_pdn.odb

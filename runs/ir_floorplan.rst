@@ -106,3 +106,70 @@ row missing near one edge: setting the rows from the south edge instead
 moved the miss to VSS (VDD 1.62%, VSS 3.18%). The outline is fixed at RTL
 freeze, and the pad rows and the outline will be chosen together then.
 This stays open in signoff/pending.
+
+Frozen outline
+--------------
+
+At RTL freeze the core was fixed at 255.096 x 127.710 um, the outline that
+the netlist of ``1488805`` needs at 50% and 2:1. Since a pad row of one
+rail always missed an edge when the rails' rows were interleaved, both
+rails now share three rows centred on the core height (14 um inside the
+south and north edges, the top one across the SRAM strip), and the VSS
+columns move half a pitch east of the VDD columns. Run on the grid of
+commit ``fec6cfd`` (``make ir-floorplan``):
+
+.. code-block:: text
+
+   VDD worst drop 10.15 mV, 1.61% of 0.63 V, within the specification's 2.5%, on u_store.bank\[0\].slice\[0\].u_sram.u_macro at (83.9, 109.0)
+   VSS worst drop 18.79 mV, 2.98% of 0.63 V, over the specification's 2.5%, on PHY_EDGE_ROW_144_Right_144 at (257.2, 41.0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pads on the frozen core
+     - VDD
+     - VSS
+   * - rows interleaved by 25 um, set from the SRAM strip
+     - 3.14%
+     - 1.90%
+   * - shared rows centred on the core, VSS columns 25 um east
+     - 1.61%
+     - 2.98%
+
+VSS now has five columns, so its east and west edges lie 27.5 um from the
+nearest pad column and their row ends are fed sideways through the thin M6
+logic straps (0.288 um). Within 30 um of the east and west edges every
+logic strap of both rails was then widened to 0.544 um, which takes M6
+from 18.2% to 19.9% of its tracks (M7 stays at 18.8%):
+
+.. code-block:: text
+
+   VDD worst drop 10.15 mV, 1.61% of 0.63 V, within the specification's 2.5%, on u_store.bank\[0\].slice\[0\].u_sram.u_macro at (83.9, 109.0)
+   VSS worst drop 15.49 mV, 2.46% of 0.63 V, within the specification's 2.5%, on PHY_EDGE_ROW_144_Right_144 at (257.2, 41.0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen core
+     - VDD
+     - VSS
+     - M6 / M7 share
+   * - pad rows interleaved by 25 um, set from the SRAM strip
+     - 3.14%
+     - 1.90%
+     - 18.2% / 18.8%
+   * - shared pad rows centred on the core, VSS columns 25 um east
+     - 1.61%
+     - 2.98%
+     - 18.2% / 18.8%
+   * - the same, M6 logic straps widened near the east and west edges
+     - 1.61%
+     - 2.46%
+     - 19.9% / 18.8%
+
+Both rails are now within 2.5% at the floorplan, VSS by 0.04 points, and
+M6 is 0.1 points inside its share limit, so neither has room left. The
+estimate loads the logic at 1.6 W/mm2 on the tap cells, an upper figure;
+sign-off computes the drop at the workload's own power on the routed
+block. The M7 share on this core is 18.8%, not the 18.1% of the taller
+core above.
