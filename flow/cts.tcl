@@ -251,9 +251,9 @@ detailed_placement
 # are left alone. With scan_en free instead, the first trial stopped with
 # an SE pin as its worst hold endpoint after 16,000 buffers.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 20 -max_iterations 2500 -verbose
 set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 20 -verbose
+repair_timing -hold -hold_margin 20 -max_iterations 2500 -verbose
 read_sdc $::env(ROUTE_SDC)
 detailed_placement
 optimize_mirroring
