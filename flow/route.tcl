@@ -89,13 +89,11 @@ global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 800 -verbose
 
-# Hold in the functional mode, then on the shift paths, as at the tree stage.
-# Each run is bounded: on the first full run the functional one reached a
-# TNS of -3.42 ns by iteration 2,800 and then went on without changing it.
-repair_timing -hold -hold_margin 20 -max_iterations 2500 -verbose
-set_case_analysis 1 [get_ports scan_en]
-repair_timing -hold -hold_margin 20 -max_iterations 2500 -verbose
-read_sdc $::env(ROUTE_SDC)
+# Hold is repaired at the tree stage only. Here, on global-route parasitics,
+# the functional hold repair of the first full run brought TNS from -36.4
+# to -3.42 ns by its 2,800th endpoint and then ran on without changing it;
+# neither -max_iterations nor -max_buffer_percent stopped it within a pass.
+# What is left is reported below and after detailed routing.
 
 global_route -start_incremental
 detailed_placement -max_displacement {2000 400}
