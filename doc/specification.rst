@@ -397,8 +397,10 @@ The outline is 2:1 with the long edge south, sized from the synthesized
 cell area at 50% utilization. With 10,647 um2 of cells and 5,618 um2 of
 SRAM (eight macros of 16.72 x 42.0 um) the core is 255.10 x 127.71 um
 (32,578 um2), inside a die of 259.42 x 132.03 um with a 2.16 um margin.
-These are the numbers of the current netlist; they are fixed at RTL
-freeze.
+These are the numbers of the netlist at RTL freeze, and the outline is now
+fixed (``frozen_core_width`` and ``frozen_core_height`` in
+``flow/floorplan.tcl``). A later netlist keeps it and only reports the core
+that it would need.
 
 .. code-block:: text
 
