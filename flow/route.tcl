@@ -172,8 +172,9 @@ if {[ant::antenna_violation_count] > 0} {
 }
 
 # Detailed route
+# The layers are the ones that set_routing_layers gave above.
 detailed_route -output_drc $results/5_route.drc.rpt -output_maze $results/5_route.maze.log \
-  -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -verbose 1
 puts "route: [drt::detailed_route_num_drvs] router violations"
 check_antennas -report_file $results/5_route.antenna.rpt
 
