@@ -58,11 +58,17 @@ proc report_setup_by_unit {file} {
 }
 
 # Routing layers
-# Signals use M2 to M7 and the clock M4 to M7. M2 carries the cell pins'
-# access and the rails' vias, so it keeps less of its capacity than the rest.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Signals use M2 to M6 and the clock M4 to M6, and M7 is left to the grid.
+# With M7 as the router's top layer, detailed routing stopped in track
+# assignment (Signal 11 in FlexTAWorker::assignIroute_availTracks), while
+# the same database routed with M6 on top. The M7 technology keeps the
+# kit's Pad layer directly above M7, with no cut layer between them, since
+# V7 to V9 are removed. M7 carried 6% of the global route's wire.
+# M2 carries the cell pins' access and the rails' vias, so it keeps less of
+# its capacity than the rest.
+set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.25
+set_global_routing_layer_adjustment M3-M6 0.25
 
 # Global route
 # We let it finish with overflow so that the congestion report and map are
