@@ -89,3 +89,33 @@ other files in this folder.
      -
      -
      - ir_floorplan.rst
+   * - floorplan grid 5 (frozen outline)
+     - netlist of ``1488805``
+     - power grid
+     -
+     -
+     -
+     -
+     -
+     - core 255.10 x 127.71 um
+     - ir_floorplan.rst
+   * - full run 1
+     - netlist of ``1488805``, flow ``0c3257d``
+     - global route, hold repair stopped by hand
+     - +57.1 after the tree; about -1 at global route
+     - 0 after the tree
+     - -68.3 after the tree (scan inputs)
+     - none
+     -
+     - 19,110 after the tree (59%)
+     - first_full_pass.rst
+   * - full run 4
+     - netlist of ``1488805``, flow ``268d199``
+     - detailed routing (crash in track assignment), then sign-off
+     - +1.3 at global route
+     -
+     - -97.0 at global route
+     - none
+     -
+     - 19,110 after the tree (59%)
+     - first_full_pass.rst

@@ -1,0 +1,130 @@
+First full pass
+===============
+
+The first runs of ``make signoff`` on the frozen RTL and outline, from a
+clean checkout, with 10 to 14 threads. Slack is in ps at the slow corner in
+the functional mode unless a corner is named.
+
+Run 1: clock tree, and a hold repair that did not end
+-----------------------------------------------------
+
+Commit ``0c3257d`` was cloned and ``make signoff
+THREADS=10`` started. Placement gave +110.8 ps on placement parasitics with
+ideal clocks, 17,311 um2 of cells (53%), 80,272 cells.
+
+The clock tree stage took seven minutes. Before the SDC was read again
+with the tree's mean arrival, the slack was -124 ps, all of it on port
+paths; after it, setup repair found no violation. Hold repair then ran
+twice, as planned:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 14778 endpoints with hold violations.
+       final |       0 |   15063 |            0 |    +6.1% | -64.218 | -3258.417 | u_allocator.history_draw[10]$_SDFFE_PP0P_/SI
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0046] Found 586 endpoints with hold violations.
+       final |       0 |     982 |            0 |    +0.4% |  20.001 |   0.000 | u_store.buffer_data[64]$_DFFE_PP_/SI
+   worst slack max 57.11
+   worst slack min -68.27
+
+The first pass is the functional mode (``scan_en`` at 0) and the second the
+shift mode (``scan_en`` at 1). The functional pass is dominated by the
+scan inputs (SI), since the Liberty hold check on SI holds whatever
+``scan_en`` is. What it left are the paths from each ``scan_in`` port to
+its chain's first flop: the port's earliest input delay is 0 at the mean
+clock arrival, and the first flops lie on leaves 60 to 80 ps later. The
+tree stage ended with +57.1 ps setup, -68.3 ps hold (slow) and -52.2 ps
+hold (fast), 96,317 cells and 19,110 um2 (59%). The eight SRAM clock pins,
+hung on store leaves 30 to 51 um away, had 95 to 136 ps of slew at the
+slow corner, and so did the root buffer's input (136 ps); 138 clock pins
+were over 60 ps at the slow corner.
+
+At global route the design had no overflow (M2 61.8%, M3 52.8%, M4 56.8%,
+M5 29.3%, M6 37.4%, M7 6.1%) and 1,142,380 um of wire. Setup repair took
+the slow corner from -156.9 ps to about -1 ps. Functional hold repair then
+started on 5,961 endpoints:
+
+.. code-block:: text
+
+         390 |       0 |     806 |            0 |    +0.3% | -35.398 | -24863.271 | u_descriptors.group[15].received_q[19]$_SDFFE_PP0P_/SI
+        2590 |       0 |      66 |            0 |    +1.2% | -35.398 |  -3428.093 | u_descriptors.group[15].received_q[19]$_SDFFE_PP0P_/SI
+        3410 |       0 |     554 |            0 |    +1.6% | -35.398 |  -3421.488 | u_descriptors.group[15].received_q[19]$_SDFFE_PP0P_/SI
+
+TNS stopped at -3.42 ns by about the 2,800th endpoint, while area kept
+growing, and the run was stopped after ten minutes without change. The
+worst endpoint, position 1,571 of chain 3, never moved.
+
+Fix. ``-max_iterations 2500`` was added (commit ``c993687``) and run 2
+started, but a separate run of the same stage on run 1's tree passed the
+2,800th endpoint regardless, and ``-max_buffer_percent 1`` did not stop a
+third one either, so neither limit acts within a pass. Run 2 was stopped
+before it reached global route, and hold repair now runs at the tree
+stage only (commit ``2acad24``). The hold left at global route is reported
+after routing; repairing it on the routed database is the next step.
+
+Runs 3 and 4: detailed routing stops in track assignment
+--------------------------------------------------------
+
+Run 3 (commit ``2acad24``, ``THREADS=14``) reached detailed routing in 45
+minutes and stopped there at once:
+
+.. code-block:: text
+
+   [ERROR DRT-0509] -bottom_routing_layer is deprecated. Use set_routing_layers command instead.
+
+The layers already came from ``set_routing_layers``, so the two options
+were dropped (commit ``268d199``) and run 4 started from a fresh clone. At
+global route it gave, without hold repair:
+
+.. code-block:: text
+
+   global route: slow  setup -156.9 ps  hold -53.4 ps
+   global route: fast  setup 268.9 ps  hold -79.0 ps
+   global route, repaired: slow  setup 1.3 ps  hold -97.0 ps
+   global route, repaired: fast  setup 243.2 ps  hold -96.4 ps
+   route: 0 congested gcells after repair, slow-corner setup 1.3 ps
+
+The worst hold paths are functional ones, such as
+``u_ingress.head_data_q[153]`` to ``u_descriptors.group[15].received_q[19]``
+at the fast corner; the tree stage had repaired them to +20 ps on
+placement parasitics. Detailed routing then crashed in track assignment:
+
+.. code-block:: text
+
+   [INFO DRT-0181] Start track assignment.
+   Signal 11 received
+    2# drt::FlexTAWorker::assignIroute_availTracks(drt::taPin*, int&, int&, int&) in /usr/local/bin/openroad.bin
+
+The same crash came from run 3's global-route database read in a new
+session, from a new global route in the same session as the detailed
+route, and with the Pad layer's tracks removed. With the signal layers cut
+to M2 to M6 the same database passed track assignment and started detailed
+routing. The M7 technology keeps the kit's Pad layer directly above M7,
+with no cut layer between, because V7 to V9 are removed, and that is the
+likely cause. Routing now uses M2 to M6 and leaves M7 to the grid (commit
+``a2f722b``); M7 carried 6% of the global route's wire.
+
+Run 4 went on to its verdict in 54 minutes, without a routed database:
+
+.. code-block:: text
+
+   SIGNOFF FAIL harbinger_oau (not signed off): 5 passed; failed: size, sdc, constrained, exceptions, goals;
+     open: gatesim, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+     drc, lvs, corners, parasitics, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+   make signoff: FAIL: finish signoff checks checks-bad-inputs
+
+``size`` and ``goals`` failed only because their pending rows had nothing
+left to hold (70,217 logic cells at synthesis against a bar of 150,000;
+1.000 beats per cycle and 15 cycles), so the rows were removed. ``sdc``,
+``constrained`` and ``exceptions`` need the routed database. The floorplan
+IR analysis passed (VDD 1.61%, VSS 2.46%), as did the pad feed points, the
+reset simulations on RTL and netlist, and every bad input that needs no
+routed database (stack, strap share, SLVT, floorplan, layers). The checks
+on the final layout failed for want of it.
+
+Run 5: routing, finishing and sign-off
+--------------------------------------
+
+Commit ``a2f722b``, ``make signoff THREADS=14`` in the working build that
+holds run 4's synthesis, placement and clock tree. Their inputs are equal
+in content at both commits, so make started at the route stage.

@@ -9,26 +9,36 @@ hardened block, closed on ASAP7 at 800 MHz with the metal stack cut at M7.
 
 ![Placed block: SRAM pairs along the north edge, L2 and beat-bus pins along the south](runs/layout.png)
 
-**Not signed off.** The design is placed but not yet routed, so no whole
-sign-off run exists, and the floorplan's static drop misses the
-specification's limit on one rail. The RTL is not frozen yet. Figures below
-come from the RTL and flow of commit `1488805` (flow scripts as of
-`ba84537`), the state of this landing's `rtl/` and placement stages.
+**Not signed off.** The first whole `make signoff` from a clean checkout
+(commit `268d199`) ran to its verdict, SIGNOFF FAIL, without a routed
+database: detailed routing crashed in track assignment with M7 as the top
+routing layer. Routing now uses M2 to M6 (commit `a2f722b`). Figures below
+come from that clean run unless a row names another run; runs/ has the
+records.
+
+## RTL freeze
+
+The RTL is frozen at commit `1488805` (`rtl/` is unchanged since). Its
+synthesis has 81,874 cells and 10,647.0 um2 of standard cells, and the
+eight SRAMs take 5,617.9 um2. At 50% utilization and 2:1 that gives a core
+of 255.096 x 127.710 um inside a die of 259.416 x 132.030 um (2.16 um
+margin), and this outline is now fixed in `flow/floorplan.tcl`. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +34.6 ps, TNS 0, at placement (ideal clocks, no clock tree yet) | `make place`, runs/placement.rst |
-| Hold, SS and FF | >= 0 | not measured before the clock tree | |
-| Sustained throughput | >= 0.98 beats per cycle | 1.000 | `make sim` (workload) |
-| Oldest-wave latency | <= 16 cycles | 15 | `make sim` (latency) |
-| Static IR drop per rail | <= 2.5% | 3.14% VDD, 1.90% VSS at the floorplan (1.83% and 1.84% on the earlier, taller core) | `make ir-floorplan`, runs/ir_floorplan.rst |
-| Grid share of M6 / M7 tracks | <= 20% | 18.2% / 18.1% | `make strap-share` |
-| SLVT share of cells | <= 35% | 4.3% (placed, netlist of `a7a3bb8`) | `make check-slvt SLVT_INPUT=build/pnr/3_place.odb` |
+| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +57.1 ps after the clock tree, +1.3 ps after repair at global route; no extracted figure yet | full run 4, runs/first_full_pass.rst |
+| Hold, SS and FF | >= 0 | -68.3 ps after the tree (scan inputs); -97.0 ps (SS) and -96.4 ps (FF) at global route | full run 4 |
+| Sustained throughput | >= 0.98 beats per cycle | 1.000 | full run 4 (bench) |
+| Oldest-wave latency | <= 16 cycles | 15 | full run 4 (bench) |
+| Static IR drop per rail | <= 2.5% | 1.61% VDD, 2.46% VSS at the floorplan (logic at 1.6 W/mm2); no sign-off figure yet | full run 4 (`make ir-floorplan`), runs/ir_floorplan.rst |
+| Grid share of M6 / M7 tracks | <= 20% | 19.9% / 18.8% | `make strap-share` on the grid of `0c3257d` |
+| SLVT share of cells | <= 35% | not measured on a final netlist yet | `make check-slvt` |
 | No shape above M7 in the GDS | none | not measured: no GDS yet | `make check-stack-gds` |
-| Cells | about 50,000 (plan) | 81,874 at synthesis | `make synth`, runs/synthesis_first.rst |
-| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um) | `make floorplan` |
+| Cells | about 50,000 (plan) | 81,874 at synthesis, 96,317 after the clock tree | full run 4 |
+| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um) | full run 4 (`make floorplan`) |
 
 `NUM_BUFFERS` is 8, the legal value nearest the 50,000-cell estimate (96,670
 cells at 16 buffers in the first synthesis); see runs/synthesis_first.rst.
@@ -36,25 +46,25 @@ cells at 16 buffers in the first synthesis); see runs/synthesis_first.rst.
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the Murphi models of the
-ordering protocol (`make model`), the RTL of every unit at full size, the
-self-checking testbench with its reference model (twelve runs; 100% of
-lines and branches covered; 28 of 30 mutants caught, 18 of 20 in control
-logic), the constraints of both modes, the M7 technology set-up,
-synthesis, floorplan, pins, power grid, scan insertion and placement, and
-the project's own checks (stack, strap share, SLVT share, scan shift, reset
-from an unknown state, floorplan targets).
+ordering protocol (`make model`), the RTL of every unit at full size, frozen
+with its outline, the self-checking testbench with its reference model
+(twelve runs; 100% of lines and branches covered, checked in CI; 28 of 30
+mutants caught, 18 of 20 in control logic), the constraints of both modes,
+the M7 technology set-up, synthesis, floorplan, pins, power grid, scan
+insertion, placement, clock trees, the `make signoff` target and the
+project's own checks, each seen to fail on a bad input (stack, strap share,
+SLVT share, floorplan targets and outline, wire layers, pad feed points,
+scan shift, reset from an unknown state).
 
 Open, each listed in signoff/pending with its figure:
-- the floorplan's static drop on the current outline is 3.14% on VDD,
-  because the pad rows no longer reach the south edge; the outline and the
-  pad rows will be chosen together at RTL freeze;
-- the clock tree, routing and GDS stages exist (flow/cts.tcl, route.tcl,
-  finish.tcl) and ran on an earlier placement (tree skew about 300 ps, setup
-  -79 ps after repair at global route, hold repair not converging on scan
-  inputs), but not on the current netlist, so there is no routed database,
-  no GDS and no whole sign-off run;
-- seven pins over the slew limit after placement, in the aligner;
-- RTL freeze is not declared.
+- no routed database yet from a clean checkout, so routing, DRC, LVS,
+  extracted timing, power and IR drop have no sign-off figure;
+- hold: the tree stage repairs hold on placement parasitics; on
+  global-route parasitics about 100 ps is missing again, and hold repair
+  there did not end (runs/first_full_pass.rst), so hold is to be repaired
+  on the routed database;
+- the eight SRAM clock pins hang on register leaves 30 to 51 um away and
+  see 95 to 136 ps of slew at the slow corner.
 
 ## Using the repository
 
@@ -67,13 +77,15 @@ module (`$PYTHON_EXE`), tclsh, jq, rumur (for `make model` only) and
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants; synthesis, floorplan, grid and placement; early sign-off of the placed database; floorplan targets |
+| `make signoff` | the whole flow to GDS and the hand-off views, the floorplan IR analysis, `signoff run` with every check, and the project's own checks with their bad inputs; fails if any step fails |
 | `make sim` | every testbench run in Verilator |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make synth` | synthesis in OpenROAD-flow-scripts on the M7 platform copy |
 | `make place` | floorplan, pins, power grid, scan, placement |
 | `make ir-floorplan`, `make strap-share` | static drop at the floorplan, grid share of the M6 and M7 tracks |
-| `make cts route finish` | clock tree, routing, GDS and hand-off views |
-| `make checks` | the project's own checks on the final layout |
+| `make pad-sources` | copies the floorplan's pad feed points into the sign-off configuration |
+| `make cts route finish` | clock tree, routing, GDS and hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) |
+| `make checks`, `make checks-bad-inputs` | the project's own checks on the final layout, and each check on its bad input |
 
 ## Documents
 
