@@ -182,12 +182,16 @@ if {[ant::antenna_violation_count] > 0} {
 detailed_route -output_drc $results/5_route.drc.rpt -output_maze $results/5_route.maze.log \
   -drc_report_iter_step 5 -verbose 1
 puts "route: [drt::detailed_route_num_drvs] router violations"
+write_db $results/5_2_route.odb
 check_antennas -report_file $results/5_route.antenna.rpt
 
 # Fill
 # Plain filler only: decap cells placed after routing can break spacing to
 # the wires, and the static grid analysis does not call for decoupling.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each row takes the filler of its neighbours' threshold flavour, so every
+# flavour in use has its fillers listed (DPL-0050 otherwise).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 global_connect
