@@ -119,3 +119,13 @@ other files in this folder.
      -
      - 19,110 after the tree (59%)
      - first_full_pass.rst
+   * - full run 5
+     - netlist of ``1488805``, flow ``a2f722b``
+     - detailed routing, then filler placement stopped the stage
+     - +0.1 at global route
+     -
+     - -180.3 (SS), -148.1 (FF) at global route
+     - none
+     - 1 (router)
+     - 19,110 after the tree (59%)
+     - first_full_pass.rst

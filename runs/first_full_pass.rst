@@ -122,9 +122,49 @@ reset simulations on RTL and netlist, and every bad input that needs no
 routed database (stack, strap share, SLVT, floorplan, layers). The checks
 on the final layout failed for want of it.
 
-Run 5: routing, finishing and sign-off
---------------------------------------
+Run 5: detailed routing
+-----------------------
 
 Commit ``a2f722b``, ``make signoff THREADS=14`` in the working build that
 holds run 4's synthesis, placement and clock tree. Their inputs are equal
-in content at both commits, so make started at the route stage.
+in content at both commits, so make started at the route stage. Global
+routing on M2 to M6 had no overflow (M2 62.4%, M3 54.7%, M4 57.2%, M5
+29.9%, M6 36.9%) and 1,137,932 um of wire:
+
+.. code-block:: text
+
+   global route: slow  setup -111.5 ps  hold -111.2 ps
+   global route: fast  setup 260.9 ps  hold -100.5 ps
+   global route, repaired: slow  setup 0.1 ps  hold -180.3 ps
+   global route, repaired: fast  setup 260.9 ps  hold -148.1 ps
+
+Setup repair found 3,696 failing endpoints and left +0.1 ps; hold became
+worse by 70 ps while it did so, since no hold repair follows. Detailed
+routing took 41 minutes (7 h 48 min of CPU, 42.4 GB at its peak) and left
+one violation after its last iteration:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:VSS net:net9981
+           bbox = (220.9320, 65.3090) - (220.9500, 65.3230) on Layer M3
+
+It laid 968,768 um of wire (M2 155,006, M3 283,948, M4 281,463, M5
+135,888, M6 112,462, none on M1 or M7) and 1,251,996 vias. The stage then
+stopped in filler placement:
+
+.. code-block:: text
+
+   [ERROR DPL-0050] No fillers found for RVTN.
+
+Only the LVT fillers were listed, and rows beside RVT cells need the RVT
+ones. Every flavour's fillers are now listed, and the database is written
+right after detailed routing, so that a later failure in the stage does not
+cost the routing again (commit ``36e0f64``). The rest of run 5, a sign-off
+run without a routed database, was stopped.
+
+Run 6: routing, finishing and sign-off
+--------------------------------------
+
+Commit ``36e0f64``, ``make signoff THREADS=14`` in the same working build,
+again from the route stage.

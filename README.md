@@ -12,9 +12,11 @@ hardened block, closed on ASAP7 at 800 MHz with the metal stack cut at M7.
 **Not signed off.** The first whole `make signoff` from a clean checkout
 (commit `268d199`) ran to its verdict, SIGNOFF FAIL, without a routed
 database: detailed routing crashed in track assignment with M7 as the top
-routing layer. Routing now uses M2 to M6 (commit `a2f722b`). Figures below
-come from that clean run unless a row names another run; runs/ has the
-records.
+routing layer. With routing on M2 to M6 (commit `a2f722b`), a run of the
+route stage on that clean run's clock tree left one router violation and
+then stopped at filler placement, which commit `36e0f64` corrects. Figures
+below come from the clean run (full run 4) unless a row names another run;
+runs/first_full_pass.rst has the records.
 
 ## RTL freeze
 
@@ -29,8 +31,9 @@ change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +57.1 ps after the clock tree, +1.3 ps after repair at global route; no extracted figure yet | full run 4, runs/first_full_pass.rst |
-| Hold, SS and FF | >= 0 | -68.3 ps after the tree (scan inputs); -97.0 ps (SS) and -96.4 ps (FF) at global route | full run 4 |
+| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +57.1 ps after the clock tree, +1.3 ps after repair at global route (M2 to M7), +0.1 ps on M2 to M6; no extracted figure yet | full runs 4 and 5, runs/first_full_pass.rst |
+| Hold, SS and FF | >= 0 | -68.3 ps after the tree (scan inputs); -97.0 ps (SS) and -96.4 ps (FF) at global route, -180.3 ps and -148.1 ps on M2 to M6 | full runs 4 and 5 |
+| Routing | no router violation | 1 (M3 spacing, VSS to a signal) on M2 to M6 | full run 5 |
 | Sustained throughput | >= 0.98 beats per cycle | 1.000 | full run 4 (bench) |
 | Oldest-wave latency | <= 16 cycles | 15 | full run 4 (bench) |
 | Static IR drop per rail | <= 2.5% | 1.61% VDD, 2.46% VSS at the floorplan (logic at 1.6 W/mm2); no sign-off figure yet | full run 4 (`make ir-floorplan`), runs/ir_floorplan.rst |
