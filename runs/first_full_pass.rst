@@ -168,3 +168,24 @@ Run 6: routing, finishing and sign-off
 
 Commit ``36e0f64``, ``make signoff THREADS=14`` in the same working build,
 again from the route stage.
+
+Global routing, repair and detailed routing repeated run 5 exactly (the
+same figures, one M3 spacing violation, 968,768 um of wire and 1,251,996
+vias, 42 minutes of detailed routing), and filler placement passed. With
+the routed database extracted:
+
+.. code-block:: text
+
+   detailed route: slow  setup -5.3 ps  hold -145.1 ps
+   detailed route: fast  setup 248.1 ps  hold -118.5 ps
+   finish: slow  setup -11.1 ps  hold -84.5 ps
+   finish: fast  setup 235.1 ps  hold -90.2 ps
+
+The route stage reads one extraction into both corners; the finishing
+stage reads it again for each corner, as sign-off does, and its figures
+are the ones to compare. Setup TNS is -27.9 ps. Cell area is 19,134 um2
+(59%). The finishing stage wrote the final database, DEF, netlist, SPEF,
+SDC, abstract LEF, a Liberty model for each corner (each in a session of
+its own) and the GDS, streamed with the M7 platform's layer map. The
+layout picture in this folder is drawn from that GDS's DEF.
+
