@@ -129,3 +129,13 @@ other files in this folder.
      - 1 (router)
      - 19,110 after the tree (59%)
      - first_full_pass.rst
+   * - full run 6
+     - netlist of ``1488805``, flow ``36e0f64``
+     - GDS and sign-off (SIGNOFF FAIL)
+     - -5.3 (extracted, sign-off)
+     - -0.017
+     - -128.9 (SS), -105.7 (FF)
+     - none
+     - 1 (router), 26,950 (deck)
+     - 13,439 cells + 5,618 SRAM (58.7%)
+     - first_full_pass.rst

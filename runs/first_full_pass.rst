@@ -189,3 +189,53 @@ SDC, abstract LEF, a Liberty model for each corner (each in a session of
 its own) and the GDS, streamed with the M7 platform's layer map. The
 layout picture in this folder is drawn from that GDS's DEF.
 
+
+The sign-off run took 25 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL harbinger_oau (not signed off): 7 passed; failed: gatesim, equiv, rtl, structure, crossings,
+     placement, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions;
+     open: routing, drc, lvs, slack, clocks, electrical, record
+
+Each check in the failed list failed only on its pending row, which had
+nothing left to hold, so those rows were removed: every one of them passed
+on the routed block. The misses that remain, now the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -5.3 ps at SS (7 endpoints, -16.8 ps in all); hold -128.9 ps
+       SS, -114.9 ps TT, -105.7 ps FF (629, 1,033 and 1,406 endpoints),
+       worst from ``scan_in[0]``
+   * - clocks
+     - port skew 77.4 ps at SS against 62.5 ps (121 of 976 port registers)
+   * - electrical
+     - 332 pins over 320 ps of slew at SS (worst 685 ps); 175 input ports
+       reach logic without a buffer
+   * - routing
+     - one M3 spacing violation; one VDD to VSS short on M6 at
+       (5.92, 22.13) um
+   * - drc
+     - 26,506 V6.S.1-2-3 markers in the grid's M2 to M7 via stacks, 444
+       M6.AUX.3 bends
+   * - lvs
+     - the same VDD to VSS short
+   * - record
+     - runs/signoff.csv not yet written
+
+Sign-off's own figures: static drop 1.44% (10.0 mV of 0.7 V, typical
+corner) at 45.2 mW, of which the SRAMs take 25.1 mW and the clock 7.7 mW;
+clock latency 423 ps at SS; 96,424 placed cells; 58.7% utilization.
+
+Diagnosis. The V6 markers come from the grid's M2 to M7 connection, which
+has no ``-cut_pitch`` (the M6 to M7 connections have one). The short and
+the bends come from the M6 straps widened near the east and west edges
+this session: the wider boxes overlap the narrow ones, and at the west
+edge one covers the M6 landing of a VSS via stack. Hold is left from the
+tree stage's repair on placement parasitics. The next steps are the grid
+fixes, a hold repair on the routed database as an ECO stage, buffers on
+the input ports and the SRAM clock leaves.

@@ -7,16 +7,18 @@ wave its address in draw order from a per-buffer counter, and writes the
 records to L2 as 512-bit lines through a word-granular aligner. It is one
 hardened block, closed on ASAP7 at 800 MHz with the metal stack cut at M7.
 
-![Placed block: SRAM pairs along the north edge, L2 and beat-bus pins along the south](runs/layout.png)
+![Routed block: the SRAM strip along the north edge under its M6 and M7 straps, the logic below, beat-bus and L2 pins along the south](runs/layout.png)
 
 **Not signed off.** The first whole `make signoff` from a clean checkout
-(commit `268d199`) ran to its verdict, SIGNOFF FAIL, without a routed
-database: detailed routing crashed in track assignment with M7 as the top
-routing layer. With routing on M2 to M6 (commit `a2f722b`), a run of the
-route stage on that clean run's clock tree left one router violation and
-then stopped at filler placement, which commit `36e0f64` corrects. Figures
-below come from the clean run (full run 4) unless a row names another run;
-runs/first_full_pass.rst has the records.
+(commit `268d199`, full run 4) ran to its verdict, SIGNOFF FAIL, without a
+routed database: detailed routing crashed in track assignment with M7 as
+the top routing layer. With routing on M2 to M6 and every filler flavour
+listed, `make signoff` at commit `36e0f64` (full run 6, in the build that
+holds run 4's synthesis, placement and clock tree, whose inputs are
+unchanged) routed, streamed the GDS and ran every check: SIGNOFF FAIL,
+with the misses below and in signoff/pending. The figures below come from
+full run 6 unless a row names another run; runs/first_full_pass.rst has
+the records.
 
 ## RTL freeze
 
@@ -31,17 +33,19 @@ change needs a reason from a report, a review or a failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +57.1 ps after the clock tree, +1.3 ps after repair at global route (M2 to M7), +0.1 ps on M2 to M6; no extracted figure yet | full runs 4 and 5, runs/first_full_pass.rst |
-| Hold, SS and FF | >= 0 | -68.3 ps after the tree (scan inputs); -97.0 ps (SS) and -96.4 ps (FF) at global route, -180.3 ps and -148.1 ps on M2 to M6 | full runs 4 and 5 |
-| Routing | no router violation | 1 (M3 spacing, VSS to a signal) on M2 to M6 | full run 5 |
-| Sustained throughput | >= 0.98 beats per cycle | 1.000 | full run 4 (bench) |
-| Oldest-wave latency | <= 16 cycles | 15 | full run 4 (bench) |
-| Static IR drop per rail | <= 2.5% | 1.61% VDD, 2.46% VSS at the floorplan (logic at 1.6 W/mm2); no sign-off figure yet | full run 4 (`make ir-floorplan`), runs/ir_floorplan.rst |
-| Grid share of M6 / M7 tracks | <= 20% | 19.9% / 18.8% | `make strap-share` on the grid of `0c3257d` |
-| SLVT share of cells | <= 35% | not measured on a final netlist yet | `make check-slvt` |
-| No shape above M7 in the GDS | none | not measured: no GDS yet | `make check-stack-gds` |
-| Cells | about 50,000 (plan) | 81,874 at synthesis, 96,317 after the clock tree | full run 4 |
-| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um) | full run 4 (`make floorplan`) |
+| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | -5.3 ps (7 of 30,900 endpoints, -16.8 ps in all) | full run 6, sign-off |
+| Hold, SS and FF | >= 0 | -128.9 ps SS, -105.7 ps FF (629 and 1,406 endpoints) | full run 6, sign-off |
+| Port skew | <= 62.5 ps (5% of the period) | 77.4 ps at SS | full run 6, sign-off |
+| Sustained throughput | >= 0.98 beats per cycle | 1.000 | full run 6 (bench) |
+| Oldest-wave latency | <= 16 cycles | 15 | full run 6 (bench) |
+| Static IR drop per rail | <= 2.5% | 1.44% on VDD and 1.28% on VSS (10.0 mV of 0.7 V at the typical corner) at the workload's power, 45.2 mW of which the SRAMs take 25.1 mW; 1.61% VDD, 2.46% VSS at the floorplan with logic at 1.6 W/mm2 | full run 6, sign-off and `make ir-floorplan` |
+| Grid share of M6 / M7 tracks | <= 20% | 19.9% / 18.8% | full run 6 (`make check-strap-share`) |
+| SLVT share of cells | <= 35% | 5.14% | full run 6 (`make check-slvt`) |
+| No shape or via above M7 in the GDS | none | none | full run 6 (`make check-stack-gds`) |
+| Signal layers M2 to M7, grid on M1, M2, M6, M7 | as stated | signals on M2 to M6, grid on M1, M2, M6, M7 | full run 6 (`make check-layers`) |
+| Routing, DRC, LVS | clean | 1 router violation and 1 VDD to VSS short; 26,950 DRC markers (V6 spacing in the grid's via stacks, M6 bends) | full run 6, sign-off |
+| Cells | about 50,000 (plan) | 81,866 at synthesis, 96,424 placed at the end | full run 6, sign-off |
+| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um); 58.7% at the end | full run 6 |
 
 `NUM_BUFFERS` is 8, the legal value nearest the 50,000-cell estimate (96,670
 cells at 16 buffers in the first synthesis); see runs/synthesis_first.rst.
@@ -56,18 +60,22 @@ mutants caught, 18 of 20 in control logic), the constraints of both modes,
 the M7 technology set-up, synthesis, floorplan, pins, power grid, scan
 insertion, placement, clock trees, the `make signoff` target and the
 project's own checks, each seen to fail on a bad input (stack, strap share,
-SLVT share, floorplan targets and outline, wire layers, pad feed points,
-scan shift, reset from an unknown state).
+SLVT share, floorplan targets and outline, wire layers, scan shift, reset
+from an unknown state). The comparison of the committed pad feed points
+with the floorplan's is a plain `cmp` and has not been run on a bad input.
 
 Open, each listed in signoff/pending with its figure:
-- no routed database yet from a clean checkout, so routing, DRC, LVS,
-  extracted timing, power and IR drop have no sign-off figure;
-- hold: the tree stage repairs hold on placement parasitics; on
-  global-route parasitics about 100 ps is missing again, and hold repair
-  there did not end (runs/first_full_pass.rst), so hold is to be repaired
-  on the routed database;
-- the eight SRAM clock pins hang on register leaves 30 to 51 um away and
-  see 95 to 136 ps of slew at the slow corner.
+- hold: repaired at the tree stage on placement parasitics only, since
+  hold repair on global-route parasitics did not end; about 130 ps is
+  missing after routing, to be repaired on the routed database;
+- setup misses by 5.3 ps on seven endpoints, and port skew is 77 ps;
+- the grid's M2 to M7 via stacks need a cut pitch (V6 spacing), and the
+  M6 straps widened at the east and west edges bend and, at one place,
+  short to a VSS via stack;
+- 332 pins over the slew limit and 175 input ports without a buffer;
+- the eight SRAM clock pins hang on register leaves 30 to 51 um away;
+- signals route on M2 to M6 only, since the router crashed with M7 on top;
+- runs/signoff.csv is not recorded yet.
 
 ## Using the repository
 
