@@ -239,3 +239,25 @@ edge one covers the M6 landing of a VSS via stack. Hold is left from the
 tree stage's repair on placement parasitics. The next steps are the grid
 fixes, a hold repair on the routed database as an ECO stage, buffers on
 the input ports and the SRAM clock leaves.
+
+The project's own checks then ran on the final layout and all passed:
+
+.. code-block:: text
+
+   stack: PASS, nothing above M7
+   strap_share: M6: 19.9% of 2063 tracks taken by the grid, within the specification's 20%
+   strap_share: M7: 18.8% of 4053 tracks taken by the grid, within the specification's 20%
+   slvt: PASS, SLVT is 5.14% of standard cells, limit 35%
+   check_floorplan: PASS
+   check_layers: signal wires by layer: M2 470737, M3 453767, M4 167336, M5 75090, M6 27635; PASS
+   check_layers: supply wires by layer: M1 474, M2 474, M6 257, M7 79; PASS
+   SCAN_SHIFT PASS 15008 flops
+   RESET_X PASS
+   checks: PASS (9 checks)
+
+and each failed on its bad input, as it must (stack, strap share, SLVT,
+floorplan, layers, a swapped and a cut scan chain, unreset buffer
+enables). ``make signoff`` took 116 minutes from the route stage and ended
+``make signoff: FAIL: signoff``, the sign-off command being its only
+failing step.
+

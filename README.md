@@ -16,7 +16,8 @@ the top routing layer. With routing on M2 to M6 and every filler flavour
 listed, `make signoff` at commit `36e0f64` (full run 6, in the build that
 holds run 4's synthesis, placement and clock tree, whose inputs are
 unchanged) routed, streamed the GDS and ran every check: SIGNOFF FAIL,
-with the misses below and in signoff/pending. The figures below come from
+with the misses below and in signoff/pending. Every one of the project's
+own checks passed on that layout and failed on its bad input. The figures below come from
 full run 6 unless a row names another run; runs/first_full_pass.rst has
 the records.
 
