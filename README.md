@@ -39,7 +39,7 @@ change needs a reason from a report, a review or a failing test.
 | Port skew | <= 62.5 ps (5% of the period) | 77.4 ps at SS | full run 6, sign-off |
 | Sustained throughput | >= 0.98 beats per cycle | 1.000 | full run 6 (bench) |
 | Oldest-wave latency | <= 16 cycles | 15 | full run 6 (bench) |
-| Static IR drop per rail | <= 2.5% | 1.44% on VDD and 1.28% on VSS (10.0 mV of 0.7 V at the typical corner) at the workload's power, 45.2 mW of which the SRAMs take 25.1 mW; 1.61% VDD, 2.46% VSS at the floorplan with logic at 1.6 W/mm2 | full run 6, sign-off and `make ir-floorplan` |
+| Static IR drop per rail | <= 2.5% | 1.44% on VDD and 1.28% on VSS (10.0 and 9.0 mV of 0.7 V at the typical corner) at the workload's power, 45.2 mW of which the SRAMs take 25.1 mW; 1.61% VDD, 2.46% VSS at the floorplan with logic at 1.6 W/mm2 | full run 6, sign-off and `make ir-floorplan` |
 | Grid share of M6 / M7 tracks | <= 20% | 19.9% / 18.8% | full run 6 (`make check-strap-share`) |
 | SLVT share of cells | <= 35% | 5.14% | full run 6 (`make check-slvt`) |
 | No shape or via above M7 in the GDS | none | none | full run 6 (`make check-stack-gds`) |
@@ -71,8 +71,10 @@ Open, each listed in signoff/pending with its figure:
   missing after routing, to be repaired on the routed database;
 - setup misses by 5.3 ps on seven endpoints, and port skew is 77 ps;
 - the grid's M2 to M7 via stacks need a cut pitch (V6 spacing), and the
-  M6 straps widened at the east and west edges bend and, at one place,
-  short to a VSS via stack;
+  M6 straps widened at the east and west edges bend where they overlap
+  the narrow ones; the one VDD to VSS short lies where a widened VDD strap
+  crosses a VSS M7 strap, most likely on a VSS via stack's M6 landing
+  (not yet confirmed in the layout);
 - 332 pins over the slew limit and 175 input ports without a buffer;
 - the eight SRAM clock pins hang on register leaves 30 to 51 um away;
 - signals route on M2 to M6 only, since the router crashed with M7 on top;
