@@ -235,9 +235,9 @@ Diagnosis. The V6 markers come from the grid's M2 to M7 connection, which
 has no ``-cut_pitch`` (the M6 to M7 connections have one). The short and
 the bends come from the M6 straps widened near the east and west edges
 this session: the wider boxes overlap the narrow ones, and the short lies
-where a widened VDD strap crosses the VSS M7 strap at x = 5.92 um, most
-likely on the M6 landing of a VSS via stack (not yet confirmed in the
-layout). Hold is left from the
+where a widened VDD strap crosses the VSS M7 strap at x = 5.92 um: read
+from the final database, the VDD box spans y = 21.598 to 22.142 um and the
+M6 landing of the VSS via stack there 22.113 to 22.167 um. Hold is left from the
 tree stage's repair on placement parasitics. The next steps are the grid
 fixes, a hold repair on the routed database as an ECO stage, buffers on
 the input ports and the SRAM clock leaves.

@@ -73,8 +73,7 @@ Open, each listed in signoff/pending with its figure:
 - the grid's M2 to M7 via stacks need a cut pitch (V6 spacing), and the
   M6 straps widened at the east and west edges bend where they overlap
   the narrow ones; the one VDD to VSS short lies where a widened VDD strap
-  crosses a VSS M7 strap, most likely on a VSS via stack's M6 landing
-  (not yet confirmed in the layout);
+  crosses a VSS M7 strap and covers the M6 landing of a VSS via stack;
 - 332 pins over the slew limit and 175 input ports without a buffer;
 - the eight SRAM clock pins hang on register leaves 30 to 51 um away;
 - signals route on M2 to M6 only, since the router crashed with M7 on top;
