@@ -7,13 +7,14 @@ plan followed the same way. Each row gives the failing case, its severity,
 the fix adopted (or why there is none), the test or run that covers it and
 its result. Testbench runs are named by their ``+test`` value.
 
-Results marked ``d698539`` were run at that commit with ``make sim``,
-``make model`` and ``make check-reset-x``. All twelve testbench runs passed
-there, and both models finished without an error (``oau_slots`` at
-46,168,980 states in 188 s, ``oau_pipeline`` at 1,036,157 states in
-103 s). Results marked full run 9 come from that run's sign-off and
-floorplan analysis (runs/closure_run9.rst, flow of ``7c7062b``), on the RTL
-of ``1488805``, which ``d698539`` leaves unchanged.
+Results marked ``9f707e3`` were run at the commit of release 1.0, in a
+clean checkout, with ``make sim`` and ``make model``. All twelve testbench
+runs passed there, and both models finished without an error
+(``oau_slots`` at 46,168,980 states in 192 s, ``oau_pipeline`` at
+1,036,157 states in 115 s). Results marked release run come from the
+release run of the same commit (``make signoff`` from a clean checkout,
+runs/release_1_0.rst): its sign-off, its floorplan analysis and the
+project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +41,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
      - ``workload`` (``sustained_beats_per_cycle``, at least 0.98),
        ``bank`` (``one_three_beat_beats_per_cycle``)
      - Pass at 1.000 and 1.000, with no cycle of ``ab_ready`` low in the
-       workload's window (``d698539``).
+       workload's window (``9f707e3``).
    * - R2
      - The oldest wave with 64 records from word 4, arriving last, left its
        last two lines at cycles 16 and 17, because retire waited for the
@@ -51,7 +52,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
      - ``latency`` (``oldest_wave_latency_cycles``, at most 16), aligned
        and unaligned, one-beat and eight-beat, and 14 stream cases
      - Pass at 15 cycles in the worst case, and 14 in each stream case
-       (``d698539``).
+       (``9f707e3``).
    * - R3
      - One-beat waves of eight records alternating between two buffers at
        word 4 need twelve writes for eight beats (0.67 beats per cycle).
@@ -64,7 +65,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
      - ``alternate`` (rates over two and all eight buffers, reported, and
        the run fails below 0.5)
      - Pass at 0.720 over two buffers and 0.815 over eight
-       (``d698539``).
+       (``9f707e3``).
    * - R4
      - The credit returned a slot whose rows were still to be read. With
        ``l2_ready`` low for 500 cycles, wave 74 could overwrite wave 10's
@@ -75,7 +76,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
      - ``l2_stall``, message model, pipeline model
      - Pass. Retire held at wave 192 with 64 waves in flight for 1,000
        cycles of ``l2_ready`` low, then every record was checked. Both
-       models found no error (``d698539``).
+       models found no error (``9f707e3``).
    * - R5
      - After power-up a buffer's enable flop could hold 1 and its base a
        random value, because its clock gate opened only on a ring write,
@@ -85,8 +86,8 @@ of ``1488805``, which ``d698539`` leaves unchanged.
      - sign-off gate-level simulation from random and all-ones starts,
        ``make check-reset-x`` (four-state reset run on the RTL)
      - Gate-level simulation passed on the synthesized and final netlists
-       (full run 9). The four-state run passed with buffer enables read
-       as 0 (``d698539``).
+       (release run). The four-state run passed with buffer enables read
+       as 0 (release run).
    * - R6
      - A core reset alone restarted the window at 0 while the shader
        engine's numbering carried on, and one lost beat could only be
@@ -97,7 +98,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        the oldest wave.
      - ``core_reset`` (reset in mid-traffic, restart at wave 200, a lost
        beat cleared by a close), ``close``
-     - Pass (``d698539``).
+     - Pass (``9f707e3``).
    * - R7
      - A repeated beat index completed a three-beat wave and sent stale
        words to memory. A count of 72 never completed or read the next
@@ -109,7 +110,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        tag mismatch, beats outside the window)
      - Pass, with 3 beats dropped as WINDOW, 2 as BEAT_RANGE, 2 as REPEAT
        and 4 as TAG, and every L2 write checked against the reference
-       model (``d698539``).
+       model (``9f707e3``).
    * - R8
      - After a short ring reset, the first access was answered with the
        response to the access before the reset.
@@ -120,7 +121,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
      - ``ring_reset`` (a reset in each of 17 ring cycles of a read and of
        a write, each followed by an access in the first cycle),
        ``min_reset`` (resets at the minimum length swept across an access)
-     - Pass (``d698539``).
+     - Pass (``9f707e3``).
    * - R9
      - Static drop with one feed point per bump reached 2.2 to 4.6% over the
        SRAM strip, and up to 5.8% with logic.
@@ -130,7 +131,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        within 20% per layer, and the drop is checked at the floorplan.
      - ``make ir-floorplan``, sign-off ``ir``
      - Pass at 1.61% on VDD and 2.11% on VSS at the floorplan, and 1.47%
-       on VDD and 1.29% on VSS at 46.03 mW in sign-off (full run 9). These
+       on VDD and 1.29% on VSS at 46.03 mW in sign-off (release run). These
        are estimates, since each SRAM is taken at a fixed 3 mW.
    * - S1
      - Empty waves alternating between two buffers were released by retire
@@ -142,7 +143,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        retire pointer never passes the allocator's.
      - ``registers`` (48 waves, mostly empty, alternating, wave 0 last),
        pipeline model
-     - Pass. The pipeline model found no error (``d698539``).
+     - Pass. The pipeline model found no error (``9f707e3``).
    * - S2
      - One-beat waves arriving while retire read long waves all went to the
        bank retire was not reading, so the next sixteen reads came from one
@@ -155,7 +156,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        the four-beat write buffer is full.
      - ``bank`` (``bank_run_beats_per_cycle``, and the run fails on an
        ingress stall longer than 2 cycles)
-     - Pass at 1.000, with no ingress stall (``d698539``).
+     - Pass at 1.000, with no ingress stall (``9f707e3``).
    * - S3
      - A core reset set ``ab_retire_seq`` to 0, so the shader engine, not
        in reset, launched waves that later fell outside the restarted
@@ -166,7 +167,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        The engine launches only while it is high.
      - ``core_reset`` (``ab_retire_seq_valid`` and ``ab_ready`` checked low
        after the reset, then a restart at wave 200)
-     - Pass (``d698539``).
+     - Pass (``9f707e3``).
    * - S4
      - A core reset during a ring read cleared the response fields while the
        ring side was still synchronizing the response, so software could
@@ -176,7 +177,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        reset and change only when a new request is served.
      - ``ring_reset`` (a core reset at 24 points of a ring read)
      - Pass, with no wrong value returned with good status
-       (``d698539``).
+       (``9f707e3``).
    * - S5
      - Closing a stuck wave that was already allocated and partly written
        could not make it a wave with no records, because the counter
@@ -188,7 +189,7 @@ of ``1488805``, which ``d698539`` leaves unchanged.
        as empty.
      - ``close`` (a close in each of the 64 slots), ``core_reset``, message
        model
-     - Pass. The message model found no error (``d698539``).
+     - Pass. The message model found no error (``9f707e3``).
 
 Protocol model findings
 -----------------------
@@ -219,7 +220,7 @@ rule's name in the model is given in parentheses.
        ``close`` (whole waves lost with younger waves in flight), message
        model (``CLOSE_LAUNCHED``)
      - Pass. The rule as first written stops with a deadlock
-       (``d698539``).
+       (``9f707e3``).
    * - M2
      - A close before the allocator reached a wave with a header reported
        no address, and the wave was allocated later with its full count.
@@ -228,7 +229,7 @@ rule's name in the model is given in parentheses.
      - ``model_cases`` (header and close stepped a cycle apart), message
        model (``CLOSE_ALLOCATED``)
      - Pass. The rule as first written stops with its counterexample
-       (``d698539``).
+       (``9f707e3``).
    * - M3
      - A late beat of a closed wave was accepted and written, although the
        close report called it missing.
@@ -238,7 +239,7 @@ rule's name in the model is given in parentheses.
        (``FREEZE_CLOSED``)
      - Pass, with the late beat dropped as CLOSED. Both models stop with
        their counterexamples under the rule as first written
-       (``d698539``).
+       (``9f707e3``).
    * - M4
      - A buffered write of a released slot landed in the slot's next wave.
      - serious
@@ -246,7 +247,7 @@ rule's name in the model is given in parentheses.
      - ``model_cases`` (empty and clipped waves behind a wave being read),
        message model (``DRAIN``)
      - Pass. The rule as first written stops with its counterexample
-       (``d698539``).
+       (``9f707e3``).
    * - M5
      - Release only in the cycle of the last read never came when an
        unkept beat completed the wave later.
@@ -257,7 +258,7 @@ rule's name in the model is given in parentheses.
        (``LATE_RELEASE``)
      - Pass. The message model stops with a deadlock and the pipeline
        model with a wave that never retires under the rule as first
-       written (``d698539``).
+       written (``9f707e3``).
    * - M6
      - A beat delivered 192 waves after its wave retired aliases into the
        window and lands in a later wave's slot.
@@ -267,7 +268,7 @@ rule's name in the model is given in parentheses.
      - Message model only (``LATE_BEAT_AGE``). The block cannot tell such
        a beat from a new one, so no testbench run covers it.
      - The model without the requirement stops with a beat accepted into a
-       slot its wave does not own (``d698539``).
+       slot its wave does not own (``9f707e3``).
    * - M7
      - A pair whose first beat was lost had no bank for its second beat.
      - serious
@@ -275,7 +276,7 @@ rule's name in the model is given in parentheses.
      - ``close`` (a pair's first beat lost), pipeline model
        (``PAIR_BANK``)
      - Pass. The rule as first written stops on a read of an undefined
-       bank bit (``d698539``).
+       bank bit (``9f707e3``).
    * - M8
      - A close written just as the oldest wave retired closed the next,
        healthy wave.
@@ -284,7 +285,7 @@ rule's name in the model is given in parentheses.
      - ``model_cases`` (close and completion stepped a cycle apart),
        pipeline model (``CLOSE_TARGET``)
      - Pass. The rule as first written stops with its counterexample
-       (``d698539``).
+       (``9f707e3``).
    * - M9
      - A close and the header of the same wave in one cycle wrote the slot
        with no priority.
@@ -294,4 +295,4 @@ rule's name in the model is given in parentheses.
      - ``model_cases`` (header and close stepped a cycle apart), pipeline
        model (``CLOSE_WAIT``)
      - Pass. The rule as first written stops with its counterexample
-       (``d698539``).
+       (``9f707e3``).

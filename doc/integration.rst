@@ -11,10 +11,10 @@ notes give what the shader engine and the chip must provide around it. What
 is seen at the ports and registers is in the Harbinger-OAU interface
 description.
 
-The block signs off on the layout of full run 9 (flow at commit
-``404d536``), and every figure that depends on the layout comes from that
-run and names it. Release 1.0, built from a clean checkout, is still to be
-made. Figures are for the block in its own orientation.
+These notes belong to release 1.0 (commit ``9f707e3``). Its release run,
+``make signoff`` from a clean checkout, built the final layout of full run 9
+again byte for byte and signed it off, so the figures that name run 9 are
+the release's. Figures are for the block in its own orientation.
 
 Pins
 ----
@@ -304,14 +304,15 @@ larger load at the top must be timed again with the models.
 Hold at the top
 ---------------
 
-Hold read in a top comes out 4 to 6 ps worse than in the block alone. The block therefore
-aims to keep 10 ps of hold slack at every endpoint, at SS and FF and in both
-modes, on its own extracted parasitics, which leaves the top at least 4 ps.
-This is a target that the final run must confirm. Run 9 meets hold in the
-block at every corner and in both modes, but its worst slack is 18.1 ps at
-SS and only 2.6 ps at FF, short of the target there. The FF path ends at an
-SRAM write-data pin (``u_store.wdata_q[113]`` to ``wd_in[49]`` of bank 0,
-slice 1), so its figure is an estimate.
+Hold read in a top comes out 4 to 6 ps worse than in the block alone. The
+block therefore aims to keep 10 ps of hold slack at every endpoint, at SS
+and FF and in both modes, on its own extracted parasitics, which leaves the
+top at least 4 ps. Release 1.0 meets hold in the block at every corner and
+in both modes, but its worst slack is 18.1 ps at SS and only 2.6 ps at FF,
+short of the target there. The FF path ends at an SRAM write-data pin
+(``u_store.wdata_q[113]`` to ``wd_in[49]`` of bank 0, slice 1), so its
+figure is an estimate. The chip should therefore check hold at FF with
+flat timing of the block's netlist and SPEF, not with the models alone.
 
 Scan
 ----

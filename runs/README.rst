@@ -279,3 +279,14 @@ other files in this folder.
      - 0 (router)
      - 3 cells changed
      - closure_run9.rst
+   * - release 1.0, ``make signoff`` from a clean checkout of ``9f707e3``
+     - netlist of ``1488805``
+     - GDS, views, sign-off (SIGNOFF PASS), own checks; the same layout as
+       full run 9, byte for byte
+     - +2.8 (sign-off)
+     - 0
+     - +18.1 (SS), +11.6 (TT), +2.6 (FF)
+     - 0 (global route after repair)
+     - 0 (router), 0 beyond the stock rules (deck)
+     - 13,236 cells + 5,618 SRAM (89,791 cells)
+     - release_1_0.rst

@@ -1,15 +1,13 @@
-Cell composition of full run 9
-==============================
+Cell composition of release 1.0
+===============================
 
-Full run 9 (flow of ``7c7062b``, RTL unchanged since ``1488805``,
+Release 1.0 (commit ``9f707e3``, RTL unchanged since ``1488805``,
 ``NUM_BUFFERS`` 8) synthesized to 81,866 standard cells and ended with
-89,789 placed cells. The count is of run 9's final database as first
-finished, in which the ECO's second round ran ``repair_design`` with a 10%
-slew margin. A later route of run 9 with a wider margin in that round adds
-slew buffers and is not counted here. ``make cells``
-(``scripts/cell_composition.tcl``) counts both netlists: the synthesis by
-unit against the customer's estimate, and the final database by kind
-against the synthesis.
+89,791 placed cells. Its layout is the final layout of full run 9, which
+the release run built again byte for byte, and the tables below are the
+release run's ``make cells`` (``scripts/cell_composition.tcl``). It counts
+both netlists: the synthesis by unit against the customer's estimate, and
+the final database by kind against the synthesis.
 
 Synthesis by unit
 -----------------
@@ -45,7 +43,7 @@ total                                    48,000  87,746  10,974.1   1.83      81
 
 Cells and area are standard cells of the synthesis with the units kept, so
 the eight SRAMs (5,617.9 um2, in ``u_store``) are not counted. "Named flat"
-is the count of cells in run 9's flat netlist whose names carry the unit.
+is the count of cells in the flat netlist whose names carry the unit.
 The six lines add up to 48,000, against the customer's "about 50,000".
 These figures have not changed since run 6, because neither the RTL nor the
 synthesis settings have.
@@ -74,7 +72,7 @@ global placement, ``wire*`` and ``load_slew*`` from ``repair_design``,
 ``rebuffer*``, ``split*`` and ``clone*`` from setup repair, ``input*`` and
 ``output*`` for port buffers, and ``scan_tail_*`` from chain stitching. The
 ECO's own delay cells (``eco_hold*``, one in this run) and slew buffers
-(``eco_slew*``, three) count as hold and slew repair. What is left must
+(``eco_slew*``, three from the second round and two from the third) count as hold and slew repair. What is left must
 carry a name from the synthesized netlist and counts as logic. Anything else
 is counted as not classified, and the script then fails after writing the
 table. The synthesis column goes through the same rules.
@@ -93,18 +91,18 @@ clock delay buffers (delaybuf*)                                         0       
 other cells on the clock network                                        0       0.0      928      94.7
 hold buffers (hold*, eco_hold*)                                         0       0.0    7,719     787.8
 repair buffers, placement (place*)                                      0       0.0    5,376     473.7
-repair buffers, slew and load (wire*, load_slew*, eco_slew*)            0       0.0      849     221.1
+repair buffers, slew and load (wire*, load_slew*, eco_slew*)            0       0.0      851     221.4
 repair cells, setup (rebuffer*, split*, clone*)                         0       0.0        0       0.0
 port buffers (input*, output*)                                          0       0.0    1,056      77.1
 scan chain tails (scan_tail\_\*)                                        0       0.0        8       0.6
 tie cells                                                               1       0.0        7       0.3
 SRAM macros                                                             8   5,617.9        8   5,617.9
 tap and row-end cells                                                   0       0.0    2,666      77.7
-fillers                                                                 0       0.0  391,370  10,949.0
+fillers                                                                 0       0.0  391,363  10,948.7
 decaps                                                                  0       0.0        0       0.0
 not classified                                                          0       0.0        0       0.0
-all instances                                                      81,874  16,265.0  483,833  29,879.9
-cells without SRAMs, taps, fillers and decaps                      81,866  10,647.0   89,789  13,235.3
+all instances                                                      81,874  16,265.0  483,828  29,879.9
+cells without SRAMs, taps, fillers and decaps                      81,866  10,647.0   89,791  13,235.5
 ==============================================================  =========  ========  =======  ========
 
 The script also printed::
@@ -113,15 +111,15 @@ The script also printed::
    Synthesized cells still present by name in the final database: 70297 of 81874.
    Hold buffers that end only on scan inputs (SI): 6665 of 7719, 680.2 um2.
 
-From synthesis to the final database the block gained 7,923 cells and
-2,588.3 um2 (10% and 24%). Placement removed 11,576 of the 11,648 buffers
+From synthesis to the final database the block gained 7,925 cells and
+2,588.5 um2 (10% and 24%). Placement removed 11,576 of the 11,648 buffers
 that synthesis left and added 5,376 of its own, as many as remain at the
 end. The synthesized tie cell became seven at placement. The scan flops add 1,094.8 um2
 over plain flops of the same count, 42% of the added area. The clock trees
 take 4,171 cells and 675.2 um2, plus 314 gate clones. The 928 other cells
 on the clock network are the latency trim's delay buffers (313
 ``clkdelay_1_*`` and 615 ``clkdelay_2_*``), which the delay buffer rule does
-not name. Repair buffers take 6,225 cells and 694.8 um2, and port buffers
+not name. Repair buffers take 6,227 cells and 695.1 um2, and port buffers
 1,056 cells (353 on inputs, 703 on outputs). The flow places no decaps.
 
 Hold buffers
@@ -140,35 +138,35 @@ Full run                    Cells   Hold buffers
 6                           96,424        16,045
 7                           90,695         9,374
 8                           89,524         6,637
-9, flow of ``7c7062b``      89,789         7,719
+9 (release 1.0)             89,791         7,719
 ==========================  ======  ============
 
 Run 8's figures are of the route stage's database, because its ECO result
-was set aside, while run 9's include both ECO rounds. At the tree stage
+was set aside, while run 9's include the ECO's three rounds. At the tree stage
 alone, run 9 placed 6,194 hold buffers against run 8's 6,637.
 
 Commands
 --------
 
-Run on run 9's database, with the defaults of ``mk/cells.mk``
-(``build/synth/harbinger_oau.synth.v`` and ``build/route/6_final.odb``)::
+``make signoff`` ran both in the release run, in a clean checkout, with
+the defaults of ``mk/cells.mk`` (``build/synth/harbinger_oau.synth.v`` and
+``build/route/6_final.odb``)::
 
    make cells
    make cells-bad-input
 
-The first wrote the tables at one thread and did not build the synthesis
-with the units kept again, because its inputs have not changed. The second
-runs ``make cells`` on a database that does not exist and passes only if it
-stops with ``cells: no database at ...``, which it did.
+The first built the synthesis with the units kept and wrote the tables at
+one thread. The second runs ``make cells`` on a database that does not
+exist and passes only if it stops with ``cells: no database at ...``,
+which it did.
 
 Not checked
 -----------
 
-The synthesis with the units kept was built from the checkout's RTL, which
-is run 9's, and not taken from run 9 itself. The split of a row by name
-(trim delay buffers, ECO cells, port buffers) and the hold buffers of each
-stage come from a separate count of instance names in ``3_place.odb``,
-``4_cts.odb``, ``5_route.odb``, ``5_3_eco.odb`` and ``6_final.odb``, not
-from ``make cells``. That ``place*`` buffers come from global placement is
-read from those databases, not from a tool message. No cell matched the
-setup repair rules in this run.
+The split of a row by name (trim delay buffers, ECO cells, port buffers)
+and the hold buffers of each stage come from a separate count of instance
+names in run 9's ``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` and
+``5_3_eco.odb``, which the release run built again unchanged, not from
+``make cells``. That ``place*`` buffers come from global placement is read
+from those databases, not from a tool message. No cell matched the setup
+repair rules in this run.

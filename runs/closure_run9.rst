@@ -306,3 +306,7 @@ checkout. A clean clone of ``014b499`` reproduced the route stage and the
 ECO's first round exactly (the same violation counts in every router
 iteration and the same slack before the second round), but its second
 round ran with the 30% slew margin that was then dropped.
+
+The release run of release 1.0 (runs/release_1_0.rst) later ran ``make
+signoff`` as one command from a clean checkout of ``9f707e3`` and built
+this run's final layout again byte for byte, with SIGNOFF PASS.

@@ -9,23 +9,23 @@ hardened block, closed on ASAP7 at 800 MHz with the metal stack cut at M7.
 
 ![Routed block, cells coloured by unit: the SRAM strip along the north edge, the logic below, beat-bus and L2 pins along the south](runs/layout.png)
 
-**Signed off on full run 9's layout.** Full run 9 (runs/closure_run9.rst)
-starts again from the power grid with two-cut rail via stacks, puts each
-SRAM's clock buffer in its column below the strip, and runs the ECO in three
-rounds in the flow. It ran stage by stage in one build at 8 threads with
-the flow of commit `404d536` (the third round with its 10 ps setup margin), and
-`signoff run --record` on its final layout ends:
+**Release 1.0 is commit `9f707e3`, and it is signed off.** `make signoff`
+from a clean checkout of that commit, at 8 threads, ran the whole flow to
+GDS, the hand-off views, the sign-off command and the project's own checks
+in 3 h 58 min and ended `make signoff: PASS`, with
 
-    SIGNOFF PASS harbinger_oau: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS harbinger_oau: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-signoff/pending is empty and the project's own checks pass on the same
-layout. `signoff run --release` on the same layout, which also compares the
-figures with runs/signoff.csv, ends `SIGNOFF PASS harbinger_oau: 30 passed;
-not applicable: frozen, antenna, levels, faults`. Not yet done: `make signoff` as one command from a clean checkout
-(a clean clone reproduced the run exactly through the ECO's first round,
-but its later rounds ran with a flow since changed), and the release run
-and release notes of release 1.0. The figures below are full run 9's final
-layout unless a row names another run.
+`signoff run --record` and `signoff run --release` in the same checkout
+then ended `SIGNOFF PASS harbinger_oau: 29 passed; not applicable: frozen, antenna, levels, faults, record` and `SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1_0.rst).
+The lock comparison read "not applicable" in the first run only, because
+the checkout then lay in a folder where the command found no locked limits
+to compare with; it was moved beside them for the other two runs. The release run built full
+run 9's final layout (runs/closure_run9.rst) again byte for byte, so the
+figures below are both. signoff/pending
+is empty. The release notes (doc/release_notes.rst) list what integration
+receives and what stays open. Commits after `9f707e3` change documents and
+run records only.
 
 ## RTL freeze
 
@@ -41,23 +41,23 @@ failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +2.8 ps, from `ab_valid` (run 8: -41.1 ps on 104 endpoints) | full run 9, sign-off |
-| Hold, SS, TT and FF, both modes | >= 0, a few ps left for the top | +18.1 ps SS, +11.6 ps TT, +2.6 ps FF (run 8: -36.5 / -85.6 / -114.6 ps); the FF margin, at an SRAM write pin, is below the 4 to 6 ps that a top reads worse | full run 9, sign-off |
-| Port skew | <= 62.5 ps (5% of the period) | 31.8 ps at SS for `core_clk` (run 8: 40.4 ps) | full run 9, sign-off |
-| Clock-pin slew at TT | <= 60 ps | 42.5 ps | full run 9, sign-off |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over 320 ps at SS (worst 312.7 ps; run 8: 577 pins, worst 1,075 ps); capacitance and fanout within limits; every port buffered | full run 9, sign-off |
-| Sustained throughput | >= 0.98 beats per cycle | 1.000 | full run 9, sign-off (bench) |
-| Oldest-wave latency | <= 16 cycles | 15 | full run 9, sign-off (bench) |
-| Static IR drop per rail | <= 2.5% | 1.47% VDD, 1.29% VSS at the workload's power (46.03 mW); 1.61% VDD, 2.11% VSS at the floorplan (logic at 1.2 W/mm2) | full run 9, sign-off; `make ir-floorplan` |
-| Grid share of M6 / M7 tracks | <= 20% | 19.5% / 18.8% | full run 9 (`make check-strap-share`) |
-| SLVT share of cells | <= 35% | 5.14% | full run 9 (`make check-slvt`) |
-| No shape or via above M7 in the GDS | none | none | full run 9 (`make check-stack-gds`) |
-| Signal layers M2 to M7, grid on M1, M2, M6, M7 | as stated | signals on M2 to M6 (runs/m7_track_assignment.rst), grid on M1, M2, M6, M7 | full run 9 (`make check-layers`) |
-| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; no deck marker beyond the stock rules; LVS passes (run 8: 87 violations at the rails' via stacks) | full run 9, sign-off |
+| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +2.8 ps, from `ab_valid` (run 8: -41.1 ps on 104 endpoints) | release 1.0, sign-off |
+| Hold, SS, TT and FF, both modes | >= 0, a few ps left for the top | +18.1 ps SS, +11.6 ps TT, +2.6 ps FF (run 8: -36.5 / -85.6 / -114.6 ps); the FF margin, at an SRAM write pin, is below the 4 to 6 ps that a top reads worse | release 1.0, sign-off |
+| Port skew | <= 62.5 ps (5% of the period) | 31.8 ps at SS for `core_clk` (run 8: 40.4 ps) | release 1.0, sign-off |
+| Clock-pin slew at TT | <= 60 ps | 42.5 ps | release 1.0, sign-off |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over 320 ps at SS (worst 312.7 ps; run 8: 577 pins, worst 1,075 ps); capacitance and fanout within limits; every port buffered | release 1.0, sign-off |
+| Sustained throughput | >= 0.98 beats per cycle | 1.000 | release 1.0, sign-off (bench) |
+| Oldest-wave latency | <= 16 cycles | 15 | release 1.0, sign-off (bench) |
+| Static IR drop per rail | <= 2.5% | 1.47% VDD, 1.29% VSS at the workload's power (46.03 mW); 1.61% VDD, 2.11% VSS at the floorplan (logic at 1.2 W/mm2) | release 1.0, sign-off; `make ir-floorplan` |
+| Grid share of M6 / M7 tracks | <= 20% | 19.5% / 18.8% | release 1.0 (`make check-strap-share`) |
+| SLVT share of cells | <= 35% | 5.15% | release 1.0 (`make check-slvt`) |
+| No shape or via above M7 in the GDS | none | none | release 1.0 (`make check-stack-gds`) |
+| Signal layers M2 to M7, grid on M1, M2, M6, M7 | as stated | signals on M2 to M6 (runs/m7_track_assignment.rst), grid on M1, M2, M6, M7 | release 1.0 (`make check-layers`) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; no deck marker beyond the stock rules; LVS passes (run 8: 87 violations at the rails' via stacks) | release 1.0, sign-off |
 | Die area | <= 34,251 um2 | 34,251 um2 (259.416 x 132.030 um) | frozen outline |
-| Cells | about 50,000 (plan) | 81,866 at synthesis, 89,791 at the end, 7,719 of them hold buffers (run 8: 89,524 and 6,637) | full run 9 (`make cells`) |
-| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um); 58% at the end | full run 9 |
-| Mutants caught | >= 26 of 30, >= 14 of 20 in control | 29 of 30, 18 of 20; survivor 110 proved equivalent | full run 9, sign-off |
+| Cells | about 50,000 (plan) | 81,866 at synthesis, 89,791 at the end, 7,719 of them hold buffers (run 8: 89,524 and 6,637) | release 1.0 (`make cells`) |
+| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um); 58% at the end | release 1.0 |
+| Mutants caught | >= 26 of 30, >= 14 of 20 in control | 29 of 30, 18 of 20; survivor 110 proved equivalent | release 1.0, sign-off |
 
 `NUM_BUFFERS` is 8, the legal value nearest the 50,000-cell estimate (96,670
 cells at 16 buffers in the first synthesis); runs/cells.rst gives the cells
@@ -80,12 +80,12 @@ composition, and the project's own checks, each seen to fail on a bad
 input (stack, strap share, SLVT share, floorplan targets and outline, wire
 layers, pad feed points, scan shift, reset from an unknown state, views,
 clock slew, cell composition). runs/signoff.csv is recorded from full run
-9's final layout, and signoff/pending is empty.
+9's final layout, and signoff/pending is empty. Release 1.0: `make signoff`
+from a clean checkout of its commit ends SIGNOFF PASS, the record and
+release runs pass, the committed views equal those built, and the release
+notes are in doc/release_notes.rst.
 
-Open:
-- `make signoff` has not run as one command from a clean checkout of the
-  final flow; release 1.0 (release run from a clean checkout, release
-  notes) is not made;
+Open (none of these is a sign-off miss):
 - hold at FF is met by 2.6 ps only, at an SRAM write pin, which leaves less
   than the 4 to 6 ps that hold reads worse inside a top;
 - the ECO's first round routes the clock nets again too, which moved hold by
@@ -138,5 +138,6 @@ into `build/`.
 - doc/interface.rst: ports, protocols, registers, and what happens when requests meet
 - doc/integration.rst: what the chip must provide around the block
 - doc/design_review.rst: review findings and their fixes
+- doc/release_notes.rst: release 1.0, what integration receives and what stays open
 - model/README.rst: the protocol models and what they found
 - runs/: the run table and records
