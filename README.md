@@ -17,15 +17,19 @@ in 3 h 58 min and ended `make signoff: PASS`, with
     SIGNOFF PASS harbinger_oau: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 `signoff run --record` and `signoff run --release` in the same checkout
-then ended `SIGNOFF PASS harbinger_oau: 29 passed; not applicable: frozen, antenna, levels, faults, record` and `SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults` (runs/release_1_0.rst).
-The lock comparison read "not applicable" in the first run only, because
-the checkout then lay in a folder where the command found no locked limits
-to compare with; it was moved beside them for the other two runs. The release run built full
-run 9's final layout (runs/closure_run9.rst) again byte for byte, so the
-figures below are both. signoff/pending
-is empty. The release notes (doc/release_notes.rst) list what integration
-receives and what stays open. Commits after `9f707e3` change documents and
-run records only.
+then ended
+
+    SIGNOFF PASS harbinger_oau: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults
+
+(runs/release_1_0.rst). The lock comparison read "not applicable" in the
+first run only, because the checkout then lay in a folder where the command
+found no locked limits to compare with, and it was moved beside them for
+the other two runs. The release run built full run 9's final layout
+(runs/closure_run9.rst) again byte for byte, so the figures below are those
+of both. signoff/pending is empty. The release notes
+(doc/release_notes.rst) list what integration receives and what stays
+open. Commits after `9f707e3` change documents and run records only.
 
 ## RTL freeze
 
