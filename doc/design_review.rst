@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second review of the
-plan followed the same way. Each row gives the failing case, its severity,
+plan followed the same way, and so did a review of the plan for release
+1.1 (rows L1 to L3). Each row gives the failing case, its severity,
 the fix adopted (or why there is none), the test or run that covers it and
 its result. Testbench runs are named by their ``+test`` value.
 
@@ -296,3 +297,41 @@ rule's name in the model is given in parentheses.
        model (``CLOSE_WAIT``)
      - Pass. The rule as first written stops with its counterexample
        (``9f707e3``).
+   * - L1
+     - The ECO's last hold repair aimed at 5 ps. In full run 9 its second
+       round repaired hold to 5.0 ps at FF, routed 11,307 nets again and
+       read 2.6 ps, which sign-off read too, so sign-off could never read
+       the 10 ps that a top needs.
+     - serious
+     - Every hold repair of the ECO aims at 15 ps. The clock nets keep
+       their wires in every round, the third round repairs setup first and
+       hold last, with the hold cells held during setup repair.
+     - Hold at SS, TT and FF in both modes at sign-off of full run 10
+     - Pending: full run 10 has not reached sign-off.
+   * - L2
+     - A hop rule by clock order alone fails across high splits of the
+       tree. At FF a hop across a split near the root loses about 16 ps to
+       the derates on both branches, so even a hop that launches 2 ps
+       later than it captures ends near 8 ps.
+     - serious
+     - The rule is an arrival difference by how far up the tree the two
+       leaves part (the specification, Scan order). The chains follow a
+       walk down the tree, and a delay cell is budgeted for each hop across
+       a split of six levels or more. The order is judged on the route
+       stage's extraction.
+     - ``make scan-hops``, ``make cells`` (hold buffers that end only on
+       scan inputs) and the hold figures of full run 10
+     - Pending: full run 10 has not reached sign-off.
+   * - L3
+     - Stitching again after placement meets the port buffers. The first
+       stitch runs before they are added, so stitching again with the same
+       procedure deletes the ``scan_out`` buffers and leaves the
+       ``scan_in`` buffers driving nothing.
+     - serious
+     - The chains keep their ends: the new first flop joins the net that
+       the ``scan_in`` buffer drives, and the new last flop drives the
+       chain's tail cell in front of the ``scan_out`` buffer.
+     - Sign-off's port buffer check, the scan shift simulation of every
+       chain on the final netlist and the floorplan check's chain walk, on
+       full run 10
+     - Pending: full run 10 has not reached sign-off.

@@ -227,9 +227,16 @@ mean clock arrival at the block's registers, not against the clock pin.
 When the chip's tree brings the neighbour's registers to that same arrival,
 the neighbour has exactly these budgets. Against the clock pin, add the
 mean arrival (435 ps for ``core_clk`` at SS in run 9). The constraints of
-both modes carry them (``constraints/harbinger_oau.sdc``), and the
+both modes carry them (``constraints/harbinger_oau.sdc``). The block's
 integration constraints in the hand-off views refer them to a register near
-the mean arrival.
+the mean arrival, which only a top with the block's netlist can find. The
+constraints for a top with the models only add that register's clock
+arrival at their corner instead. It is measured from the clock pin itself,
+without the ``BUFx4_ASAP7_75t_L`` that the constraints put on every input,
+because the models' arcs start there too. At SS this takes about 40 ps off
+the arrival. For example, the register's late arrival from the pin at SS is
+421 ps, so the beat bus's max input delay of 560 ps becomes 981 ps in
+``harbinger_oau_func_SS.top.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -317,14 +324,20 @@ flat timing of the block's netlist and SPEF, not with the models alone.
 Scan
 ----
 
-Scan is stitched after placement. Chains 0 to 6 share the ``core_clk``
-flops in horizontal bands of equal count and chain 7 takes the ``ring_clk``
-flops, so no chain crosses a clock. Each chain runs east along its band and
-back west, and both of its ends sit beside its pins on the west edge.
-``make place`` writes the chain list to ``build/pnr/scan_chains.txt``, with
-every flop by chain and position. The table gives run 9's chains.
+Scan is stitched twice. After placement, chains 0 to 6 share the
+``core_clk`` flops in horizontal bands of equal count and chain 7 takes the
+``ring_clk`` flops, so no chain crosses a clock, and the port buffers are
+added to both ends. Once the clock tree is built, the flops between the
+ends are stitched again in the order of a walk down the tree, so that most
+hops join two flops of one leaf (the specification, Scan order). The
+chains keep their lengths and their port buffers, and a chain's two ends
+then lie wherever its first and last leaf are, joined to the west-edge pins
+by buffered wires. The clock tree stage writes the final chain list to
+``build/route/scan_chains.txt``, with every flop by chain and position (the
+placement stage's list in ``build/pnr`` is only the first stitch). The
+table gives the chains of release 1.1.
 
-.. list-table:: Chains in full run 9
+.. list-table:: Chains in release 1.1
    :header-rows: 1
 
    * - Chains
@@ -485,8 +498,12 @@ and ``make views-update`` copies the committed ones into ``views/``.
      - ``harbinger_oau_SS.lib``, ``harbinger_oau_TT.lib``,
        ``harbinger_oau_FF.lib``, and an ``_early.lib`` of each
      - yes
-   * - constraints of each mode
+   * - constraints of each mode, for the block with its netlist and SPEF
      - ``harbinger_oau_func.sdc``, ``harbinger_oau_shift.sdc``
+     - yes
+   * - constraints of each mode and corner, for a top with the models only
+     - ``harbinger_oau_func_SS.top.sdc``, ``harbinger_oau_func_TT.top.sdc``,
+       ``harbinger_oau_func_FF.top.sdc``, and the same three for ``shift``
      - yes
    * - pin order
      - ``harbinger_oau.pins``
@@ -509,3 +526,16 @@ min analysis (``read_liberty -min``). The models carry no on-chip variation
 and no SRAM derate, and the top applies its own. The SRAM has a typical
 model only, so every figure through it is an estimate. The kit has one set
 of extraction rules, and the three SPEF files hold the same extraction.
+
+The two kinds of constraints serve different tops. Where the chip times the
+block flat, with its netlist and SPEF, or the block is timed alone, it reads
+``harbinger_oau_func.sdc`` or ``harbinger_oau_shift.sdc``. A shader-engine
+top that reads only the models reads the ``.top.sdc`` file of its mode and
+of the models' corner, for example ``harbinger_oau_func_FF.top.sdc`` with
+``harbinger_oau_FF.lib`` and ``harbinger_oau_FF_early.lib``. Its port delays
+are taken against the clock at the block's clock pins, and it names no pin
+inside the block. The models already hold their corner's clock insertion in
+their arcs, so each file fits the models of its own corner only. Because
+the models' setup and hold arcs carry no on-chip variation, a top with the
+models reads the inputs' setup and hold more optimistic than the block's
+own timing does.

@@ -600,11 +600,90 @@ Clock gating and scan
 ``oau_clock_gate`` wraps the kit's ICG cell with its test enable on
 ``scan_en``. Gates sit on the descriptor slot groups, the buffer registers
 and the aligner's line registers. Scan is inserted after synthesis: every
-flop is swapped to its scan twin and eight chains are stitched by location.
-Chains 0 to 6 hold ``core_clk`` flops and chain 7 the ``ring_clk`` flops, so
-no chain crosses a clock. The scan flops have only an inverted output, so
-the chains invert. The ``shift`` mode runs both clocks at 10 ns with
-``scan_en`` high.
+flop is swapped to its scan twin at the floorplan, and eight chains are
+stitched by location after global placement, so that the port buffers and
+the electrical repair see them. Chains 0 to 6 hold ``core_clk`` flops and
+chain 7 the ``ring_clk`` flops, so no chain crosses a clock. The scan flops
+have only an inverted output, so the chains invert. The ``shift`` mode runs
+both clocks at 10 ns with ``scan_en`` high.
+
+Scan order
+~~~~~~~~~~
+
+A scan hop is a hold path from one flop's output straight to the next
+flop's scan input, with no logic between, so its hold slack is set almost
+entirely by the clock. Two flops on one leaf net keep their hold without
+a delay cell: in release 1.0 such hops had at least 14.2 ps at FF on the
+final extraction (median 19.2 ps). Two flops on different leaves lose more
+the higher in the tree their branches part, because the 5% derates fall on
+both branches below the last buffer they share: the launching branch is
+timed 5% early and the capturing one 5% late.
+
+Stitched by location, a hop often joined flops under different gates and
+leaves. In release 1.0, 5,828 of the 15,000 hops were below 10 ps at the
+tree stage, and 6,665 of the 7,719 hold buffers served only scan inputs.
+The chains are therefore stitched again once the tree is built, before the
+tree stage repairs hold (``flow/scan_order.tcl``, called from
+``flow/cts_repair.tcl``):
+
+1. Each clock's flops are listed by a walk down its tree from the port.
+   At every net the branches below it are taken latest first, by the mean
+   clock arrival of their flops, and a net's own flops come after its
+   branches. All flops that share a leaf driver (a leaf buffer or a clock
+   gate) thus stay together, and a hop between branches tends to launch
+   later than it captures.
+2. Within a leaf the flops follow the nearest neighbour, starting from the
+   last flop taken.
+3. The ``core_clk`` list is cut into chains 0 to 6 of the lengths the
+   placement stage gave (2,106 or 2,107 flops), and the ``ring_clk`` list
+   becomes chain 7. A chain never ends on a synchronizer's first stage:
+   the last other flop is moved to its end.
+4. Each chain keeps its ends. The first flop's scan input joins the net
+   that the ``scan_in`` port buffer drives, and the last flop's output
+   drives the chain's tail cell (a buffer or an inverter, by the parity of
+   the length), which drives the ``scan_out`` port buffer. Stitching
+   again with the placement stage's procedure would delete the ``scan_out``
+   buffers and leave the ``scan_in`` buffers driving nothing. Repair
+   buffers left without loads are removed.
+
+The rule for a hop is an arrival difference: the launching flop's clock
+must arrive late enough against the capturing flop's that the hop keeps
+10 ps at FF on the route stage's extraction. The table gives the hold that
+a hop had at FF with equal arrivals, by the number of levels from the
+launching leaf up to the last net that both branches share, measured with
+placement parasitics on release 1.0's tree before repair
+(``scripts/scan_hops.tcl``). Where the figure is below 10 ps, the hop needs
+that much later launch, or a delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Levels up to the shared net
+     - Hold at equal arrivals (ps)
+     - Launch later by, or a cell
+   * - 0 (one leaf)
+     - 22
+     - none
+   * - 1 to 2
+     - 18 to 21
+     - none
+   * - 3
+     - 14
+     - none
+   * - 4 and 5
+     - 10 to 11
+     - 0 to 1 ps
+   * - 6 to 8
+     - 4 to 6
+     - 4 to 6 ps
+   * - 9 and 10 (split at the root)
+     - -6 to -4
+     - 14 to 16 ps, in practice a cell
+
+Ordered by the tree, most hops stay within one leaf, and the chain
+crosses a split of six levels or more only where the walk leaves a large
+branch. We budget one delay cell for each hop across such a split, and
+the leaf-to-leaf hops below it need none.
 
 Clock tree
 ----------
@@ -628,12 +707,16 @@ up to 302 ps of clock slew at TT against the limit of 60 ps
    tree, a small one below each gate included, and ``-balance_levels``
    gives the free-running branches as many levels as the gated ones.
 3. SRAM leaves. Each SRAM gets a BUFx12 for its clock pin, whose input
-   hangs one level above the nearest free-running leaf buffer. The SRAM is
-   then clocked about 15 ps before the registers that write it, which
-   eases hold at its write pins and gives its read data more time. The
+   hangs two levels above the nearest free-running leaf buffer, so that
+   the SRAM is clocked before the registers that write it. That eases hold
+   at its write pins, which need 50 ps, and gives its read data more time,
+   while the write pins have over 400 ps of setup to spare at SS. The
    rows stop below the strip, so the buffer sits in the top row below its
    SRAM, straight under the clock pin, and drives it over a 44 um wire
-   along the channel. Left at the pin, the legalizer moved one buffer
+   along the channel. That wire takes about 38 ps at FF. With the input
+   one level above the leaf buffer, as in release 1.0, it made the SRAM of
+   bank 0, slice 1 10 ps later than the registers' mean and left its write
+   pins 2.6 ps of hold. Left at the pin, the legalizer moved one buffer
    24 um west of the strip in full run 8, and its wire round the macro gave
    that SRAM 335 ps of clock slew.
 4. Latency trim. Every leaf driver more than 8 ps earlier than the latency

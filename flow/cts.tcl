@@ -128,11 +128,15 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -balance_le
 # SRAM leaves
 # Each SRAM gets a buffer of its own at its clock pin. The two pins of a
 # pair stand 29 um apart, and one buffer between them gave them 145 ps of
-# slew in full run 7. The buffer hangs one level above the nearest
-# free-running leaf buffer, on the net that drives that buffer's driver, so
-# that the SRAM is clocked about one buffer delay before the registers that
-# write it: its write pins then need less hold delay, and its read data
-# leaves earlier. The trim below leaves these buffers alone.
+# slew in full run 7. The buffer hangs two levels above the nearest
+# free-running leaf buffer, so that the SRAM is clocked before the
+# registers that write it: its write pins then need less hold delay, and
+# its read data leaves earlier. One level was not enough, because the
+# buffer stands in the row below the strip and its wire climbs 44 um to
+# the pin: in release 1.0 the pin of u_store.bank[0].slice[1] took 38 ps
+# from the buffer at FF and was clocked 10 ps after the registers' mean,
+# which left its write pins 2.6 ps of hold. The trim below leaves these
+# buffers alone.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -164,9 +168,11 @@ foreach net [$block getNets] {
     continue
   }
   set input [[$driver findITerm A] getNet]
-  set parent [net_driver $input]
-  if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
-    set input [[$parent findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set parent [net_driver $input]
+    if {$parent ne "" && [string match BUF* [[$parent getMaster] getName]]} {
+      set input [[$parent findITerm A] getNet]
+    }
   }
   lassign [$driver getLocation] x y
   lappend free_leaf_inputs [list $input $x $y]

@@ -27,6 +27,14 @@ set_propagated_clock [all_clocks]
 source [file dirname [info script]]/clock_leaves.tcl
 report_leaf_latency "after the trim"
 
+# Scan chains in tree order
+# Stitched at placement by location, a hop often joined registers under
+# different gates and leaves, and 6,665 of the 7,719 hold buffers of
+# release 1.0 served only scan inputs.
+source [file dirname [info script]]/scan_order.tcl
+scan_order_by_tree $results/scan_chains.txt
+estimate_parasitics -placement
+
 # Port budgets from the tree
 # The SDC places the port delays at the registers' mean clock arrival once
 # the tree exists, so we read it again now.

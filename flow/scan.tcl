@@ -111,6 +111,37 @@ proc scan_crossing_flops {clock_of} {
   return $crossing
 }
 
+# A chain must not end on a crossing flop: the last plain flop moves to the end
+proc scan_end_off_crossing {order crossing chain} {
+  for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
+    if {![dict exists $crossing [lindex $order $tail]]} {
+      break
+    }
+  }
+  if {$tail < 0} {
+    error "scan: chain $chain has only crossing flops"
+  }
+  return [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+}
+
+# Chain list: each chain's clock, length, ports and end cell, then every
+# flop by position with the polarity of the bit it holds
+proc scan_chain_file {chain_file} {
+  set out [open $chain_file w]
+  puts $out "# chain clock length scan_in scan_out, then: chain position instance state"
+  puts $out "# state is true where the flop holds the bit shifted in, inverted where it holds its complement"
+  return $out
+}
+
+proc scan_write_chain {out chain clock order tail_kind} {
+  puts $out "chain $chain $clock [llength $order] scan_in\[$chain\] scan_out\[$chain\] $tail_kind"
+  set position 0
+  foreach name $order {
+    puts $out "$chain $position $name [expr {$position % 2 ? "inverted" : "true"}]"
+    incr position
+  }
+}
+
 # Chain stitching, after global placement
 # Chains 0 to 6 share the core_clk flops in horizontal bands of equal count,
 # chain 7 takes the ring_clk flops. Each chain runs east along the lower half
@@ -160,9 +191,7 @@ proc scan_stitch_chains {chain_file} {
   }
   lappend bands [lsort -integer -index 2 $ring_flops]
 
-  set out [open $chain_file w]
-  puts $out "# chain clock length scan_in scan_out, then: chain position instance state"
-  puts $out "# state is true where the flop holds the bit shifted in, inverted where it holds its complement"
+  set out [scan_chain_file $chain_file]
   set chain 0
   foreach band $bands {
     set half [expr {[llength $band] / 2}]
@@ -171,16 +200,7 @@ proc scan_stitch_chains {chain_file} {
       [lsort -integer -decreasing -index 1 [lrange $band $half end]]]
     set order [lmap flop $order {lindex $flop 0}]
 
-    # A chain must not end on a crossing flop: move the last plain flop to the end
-    for {set tail [expr {[llength $order] - 1}]} {$tail >= 0} {incr tail -1} {
-      if {![dict exists $crossing [lindex $order $tail]]} {
-        break
-      }
-    }
-    if {$tail < 0} {
-      error "scan: chain $chain has only crossing flops"
-    }
-    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+    set order [scan_end_off_crossing $order $crossing $chain]
 
     # Shift path
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
@@ -242,12 +262,7 @@ proc scan_stitch_chains {chain_file} {
     $tail_cell setPlacementStatus PLACED
 
     set clock [dict get $clock_of [lindex $order 0]]
-    puts $out "chain $chain $clock $length scan_in\[$chain\] scan_out\[$chain\] $tail_kind"
-    set position 0
-    foreach name $order {
-      puts $out "$chain $position $name [expr {$position % 2 ? "inverted" : "true"}]"
-      incr position
-    }
+    scan_write_chain $out $chain $clock $order $tail_kind
     puts "scan: chain $chain on $clock, $length flops, ends on [lindex $order end] with a $tail_kind"
     incr chain
   }

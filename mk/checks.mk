@@ -10,7 +10,8 @@ STACK_GDS ?= $(FINAL)/6_final.gds
 SLVT_INPUT ?= $(FINAL)/6_final.odb
 SLVT_LIMIT_PCT ?= 35
 SCAN_ODB ?= $(FINAL)/6_final.odb
-SCAN_CHAINS ?= build/pnr/scan_chains.txt
+# The chains are stitched again in tree order at the clock tree stage
+SCAN_CHAINS ?= $(FINAL)/scan_chains.txt
 RESET_NETLIST ?= build/synth/harbinger_oau.synth.v
 LAYERS_DEF ?= $(FINAL)/6_final.def
 STRAP_ODB ?= $(FINAL)/6_final.odb
@@ -67,7 +68,7 @@ check-strap-share-bad:
 
 # Outline, SRAM placement, pins, chains and layers on the routed block
 check-floorplan-final:
-	ODB=$(FLOORPLAN_ODB) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+	ODB=$(FLOORPLAN_ODB) CHAIN_FILE=$(SCAN_CHAINS) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 # tests/cases/floorplan_square_die.tcl makes the placed block's die square
 check-floorplan-bad:
@@ -212,3 +213,12 @@ check-reset-x-bad: $(CHECKS)/reset_bad/rtl.v $(CHECK_MODELS)
 	! tclsh scripts/reset_x.tcl $(CHECKS)/reset_bad $< $(CHECKS)/models/fakeram_256x64.v $(CHECKS)/models/icg.v > $(CHECKS)/reset_bad/run.out 2>&1
 	grep -q 'RESET_X ERROR read of 0x008' $(CHECKS)/reset_bad/run.out
 	@echo "check-reset-x-bad: failed on the unreset buffer enables, as it must"
+
+# Scan hops by where their two leaves part in the clock tree, with their
+# hold at FF and length, on the final layout (a report, not a check)
+.PHONY: scan-hops
+scan-hops:
+	@mkdir -p $(CHECKS)/scan_hops
+	HOPS_PLATFORM=$(CHECK_PLATFORM) HOPS_ODB=$(FINAL)/6_final.odb HOPS_SPEF=$(FINAL)/6_final_fast.spef \
+	  $(CHECK_OPENROAD) scripts/scan_hops.tcl > $(CHECKS)/scan_hops/final.log 2>&1
+	grep '^scan_hops' $(CHECKS)/scan_hops/final.log

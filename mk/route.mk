@@ -32,7 +32,7 @@ endef
 $(ROUTE)/place.digest: $(BUILD)/pnr/3_place.odb FORCE
 	$(route_digest)
 
-$(ROUTE)/cts.digest: flow/cts.tcl flow/cts_trim.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/corners.tcl $(ROUTE)/3_place.odb $(ROUTE_SDC_FILES) FORCE
+$(ROUTE)/cts.digest: flow/cts.tcl flow/cts_trim.tcl flow/cts_repair.tcl flow/clock_leaves.tcl flow/scan.tcl flow/scan_order.tcl flow/corners.tcl $(ROUTE)/3_place.odb $(ROUTE_SDC_FILES) FORCE
 	$(route_digest)
 
 $(ROUTE)/route.digest: flow/route.tcl flow/corners.tcl $(ROUTE)/4_cts.odb $(ROUTE_SDC_FILES) FORCE

@@ -21,8 +21,9 @@ VIEWS_SPEF_FF := $(VIEWS_SPEF_FAST)
 
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODELS := $(foreach corner,$(VIEWS_CORNERS),harbinger_oau_$(corner).lib harbinger_oau_$(corner)_early.lib)
+VIEWS_TOP := $(foreach mode,func shift,$(VIEWS_CORNERS:%=$(mode)_%))
 VIEWS_COMMITTED := harbinger_oau.lef harbinger_oau.pins $(VIEWS_MODELS) \
-  harbinger_oau_func.sdc harbinger_oau_shift.sdc
+  harbinger_oau_func.sdc harbinger_oau_shift.sdc $(VIEWS_TOP:%=harbinger_oau_%.top.sdc)
 VIEWS_BUILT := $(VIEWS_COMMITTED) harbinger_oau.v harbinger_oau_physical.v $(VIEWS_CORNERS:%=harbinger_oau_%.spef)
 
 .PHONY: views views-update
@@ -55,6 +56,18 @@ $(VIEWS)/harbinger_oau_%.sdc: flow/views.tcl $(VIEWS_ODB) $(VIEWS_SPEF_SLOW) $(V
 
 $(VIEWS)/harbinger_oau_func.model.sdc: $(VIEWS)/harbinger_oau_func.sdc
 	@test -s $@
+
+# Integration constraints for a top with the models only, one session a mode
+# and corner, since each corner's model holds its own clock insertion
+VIEWS_TOP_INPUTS := flow/views.tcl $(VIEWS_ODB) $(VIEWS_SPEF_SLOW) $(VIEWS_SPEF_FAST)
+
+$(VIEWS)/harbinger_oau_func_%.top.sdc: $(VIEWS)/harbinger_oau_func.sdc $(VIEWS_TOP_INPUTS)
+	VIEWS_STEP=top VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_SPEF_$*) VIEWS_SDC=$< \
+	  $(VIEWS_OPENROAD) flow/views.tcl -log $(VIEWS)/top_func_$*.log
+
+$(VIEWS)/harbinger_oau_shift_%.top.sdc: $(VIEWS)/harbinger_oau_shift.sdc $(VIEWS_TOP_INPUTS)
+	VIEWS_STEP=top VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_SPEF_$*) VIEWS_SDC=$< \
+	  $(VIEWS_OPENROAD) flow/views.tcl -log $(VIEWS)/top_shift_$*.log
 
 # Timing models, one session a corner, and the output arrivals they take
 # from a session of their own
@@ -89,8 +102,9 @@ VIEWS_RTL := $(shell jq -r '.files[]' design.json)
 VIEWS_CHECK_LIBS := $(VIEWS_PLATFORM)/lib/NLDM
 
 .PHONY: check-views check-views-pins check-views-bad $(VIEWS_CORNERS:%=check-views-%)
+.PHONY: $(VIEWS_TOP:%=check-views-top-%) check-views-top-bad
 
-check-views: check-views-pins $(VIEWS_CORNERS:%=check-views-%)
+check-views: check-views-pins $(VIEWS_CORNERS:%=check-views-%) $(VIEWS_TOP:%=check-views-top-%)
 
 # Yosys needs the clock gate and SRAM cells as black boxes
 $(VIEWS_CHECK)/ports.txt: $(VIEWS_RTL)
@@ -116,8 +130,27 @@ $(VIEWS_CORNERS:%=check-views-%): check-views-%: $(VIEWS_CHECK)/block_%.tsv $(VI
 	  CHECK_LIB=$(CHECK_VIEWS_DIR)/harbinger_oau_$*.lib CHECK_EARLY_LIB=$(CHECK_VIEWS_DIR)/harbinger_oau_$*_early.lib \
 	  sta -no_splash -exit scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/wrapper_$*.log; exit $${PIPESTATUS[0]}
 
+# Constraints for a top with the models only, each read against its corner's
+# models in a wrapper. The log must hold no warning or error.
+CHECK_TOP_SDC ?= $(CHECK_VIEWS_DIR)/harbinger_oau_$*.top.sdc
+
+$(VIEWS_TOP:%=check-views-top-%): check-views-top-%:
+	@mkdir -p $(VIEWS_CHECK)
+	VIEWS_STEP=top_read PLATFORM_DIR=$(VIEWS_PLATFORM) VIEWS_DIR=$(VIEWS_CHECK) VIEWS_SDC=$(CHECK_TOP_SDC) \
+	  VIEWS_MODEL=$(CHECK_VIEWS_DIR)/harbinger_oau_$(lastword $(subst _, ,$*)).lib VIEWS_WRAPPER=$(VIEWS_CHECK)/top_$*_wrapper.v \
+	  sta -no_splash -exit flow/views.tcl > $(VIEWS_CHECK)/top_$*.log 2>&1; status=$$?; cat $(VIEWS_CHECK)/top_$*.log; \
+	  test $$status -eq 0 && ! grep -q -E '^(Warning|Error)' $(VIEWS_CHECK)/top_$*.log
+
+# The block's own constraints take their port delays against register pins
+# inside the block, which a top with the models only does not have
+check-views-top-bad:
+	@mkdir -p $(VIEWS_CHECK)
+	! $(MAKE) --no-print-directory check-views-top-func_SS CHECK_TOP_SDC=$(CHECK_VIEWS_DIR)/harbinger_oau_func.sdc > $(VIEWS_CHECK)/top_bad.log 2>&1
+	grep -q "pin '.*/CLK' not found" $(VIEWS_CHECK)/top_bad.log
+	@echo "check-views-top-bad: failed on the block's own constraints, as it must"
+
 # tests/cases/views_pins_swap.tcl exchanges two neighbouring pins of the beat bus
-check-views-bad: $(VIEWS_CHECK)/ports.txt
+check-views-bad: check-views-top-bad $(VIEWS_CHECK)/ports.txt
 	tclsh tests/cases/views_pins_swap.tcl $(CHECK_VIEWS_LEF) $(VIEWS_CHECK)/swapped.lef 'ab_data[10]' 'ab_data[11]'
 	! $(MAKE) --no-print-directory check-views-pins CHECK_VIEWS_LEF=$(VIEWS_CHECK)/swapped.lef > $(VIEWS_CHECK)/bad.log 2>&1
 	grep -q 'south edge position 12 holds ab_data\[11\], the pin-order file has ab_data\[10\]' $(VIEWS_CHECK)/bad.log

@@ -290,3 +290,14 @@ other files in this folder.
      - 0 (router), 0 beyond the stock rules (deck)
      - 13,236 cells + 5,618 SRAM (89,791 cells)
      - release_1_0.rst
+   * - full run 10, scan chains in tree order, SRAM clocks earlier, ECO
+       keeping the clock wires (in progress)
+     - netlist of ``1488805``, release 1.0's placement
+     - ECO first round
+     - -36.9 (route stage, extracted)
+     -
+     - -31.0 (SS), -40.2 (FF) at the route stage
+     - 0 (global route after repair)
+     - 1 (router, route stage)
+     - 304 hold buffers at the tree stage (release 1.0: 6,194)
+     - closure_run10.rst

@@ -150,7 +150,7 @@ set kinds {
   gate_clone    {clock gate clones (*_clone_*)}
   clock_buffer  {clock tree buffers (clkbuf_*)}
   clock_load    {clock tree loads (clkload*)}
-  clock_delay   {clock delay buffers (delaybuf*)}
+  clock_delay   {clock delay buffers (delaybuf*, clkdelay_*)}
   clock_other   {other cells on the clock network}
   hold          {hold buffers (hold*, eco_hold*)}
   repair_place  {repair buffers, placement (place*)}
@@ -186,7 +186,8 @@ proc classify {master name on_clock in_synthesis} {
     switch -glob -- $name {
       clkbuf_* { return clock_buffer }
       clkload* { return clock_load }
-      delaybuf* { return clock_delay }
+      delaybuf* -
+      clkdelay_* { return clock_delay }
       default { return clock_other }
     }
   }

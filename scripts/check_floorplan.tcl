@@ -1,11 +1,12 @@
 # Holds the placed or routed block and the flow's settings to the floorplan
-# and scan targets. Reads $ODB (else build/pnr/3_place.odb), and the
-# floorplan and chain list from the placement folder.
+# and scan targets. Reads $ODB (else build/pnr/3_place.odb), the floorplan
+# from the placement folder, and the chain list from $CHAIN_FILE (else the
+# placement folder's).
 
 set results [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/pnr"}]
 set placed [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$results/3_place.odb"}]
 set floorplanned $results/1_floorplan.odb
-set chain_file $results/scan_chains.txt
+set chain_file [expr {[info exists ::env(CHAIN_FILE)] ? $::env(CHAIN_FILE) : "$results/scan_chains.txt"}]
 set failures 0
 
 proc check {name ok detail} {

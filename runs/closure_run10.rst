@@ -1,0 +1,128 @@
+Full run 10: scan chains in tree order, SRAM clocks earlier, an ECO that keeps the clock wires
+=============================================================================================
+
+Run 10 starts from release 1.0's placement (the RTL of ``1488805`` and the
+frozen outline, unchanged) and changes the flow from the clock tree on. It
+ran as ``make THREADS=8 signoff`` in the working build that held release
+1.0, so synthesis, floorplan, grid and placement were taken as they were
+(their inputs are equal in content), and every stage from the clock tree
+to the sign-off ran again. The ECO's first round stopped once (below) and
+the run was started again from that round.
+
+Scan chains in tree order
+-------------------------
+
+In release 1.0 the chains were stitched at placement in horizontal bands,
+before the tree existed. A hop then often joined two flops under different
+gates or leaves, and at FF such a hop loses the derates of both branches
+below their last shared buffer. ``scripts/scan_hops.tcl`` sorts the 15,000
+hops by the number of levels from the launching leaf up to that shared net.
+With placement parasitics, before the tree stage's hold repair:
+
+.. code-block:: text
+
+   release 1.0 (chains in bands):
+   scan_hops:  0   2466    14.8    19.4      0
+   scan_hops:  3   1796    -1.7    12.3    330
+   scan_hops:  4   3446   -10.0     9.4   1890
+   scan_hops:  9   1512   -38.1    -8.4   1313
+   scan_hops: 15000 hops from flops, 8 from scan_in ports, 5828 under 10 ps, 56067 um from output to scan input
+
+   run 10 (chains in tree order):
+   scan_hops:  0  13418    14.2    20.0      0
+   scan_hops:  3    240     6.1    17.4     12
+   scan_hops:  4    140     0.4    18.2     14
+   scan_hops:  9      2    21.4    65.7      0
+   scan_hops: 15000 hops from flops, 8 from scan_in ports, 48 under 10 ps, 72963 um from output to scan input
+
+(The columns are the levels, the hops, the worst and the median hold at FF
+in ps, and the hops under 10 ps.) The chains are now stitched again at the
+tree stage (``flow/scan_order.tcl``), in the order of a walk down the tree,
+and 13,418 hops join two flops of one leaf. The tree stage's hold repair
+then found 381 endpoints below its 10 ps margin and added 304 buffers,
+against 6,407 endpoints and 6,194 buffers in release 1.0:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 381 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 304 hold buffers.
+   [INFO RSZ-0033] No hold violations found.
+
+The hops are 17% longer from output to scan input (72,963 against
+56,067 um), because a leaf's flops lie in a cluster rather than a row.
+
+SRAM clocks
+-----------
+
+The worst hold of release 1.0 at FF (+2.6 ps, runs/paths_release_1_0.rst)
+ended at ``wd_in[49]`` of bank 0, slice 1. The write data register there
+was clocked at 256 ps and the SRAM at 288 ps, 31 ps later, although the
+SRAM buffer was meant to clock it before its registers: the buffer stands
+in the row below the strip, 44 um below the pin, and its wire took 38 ps.
+The SRAM's 50 ps of hold then had to come from delay cells, which the ECO
+repaired to 5 ps only. The buffer's input now hangs two levels above the
+nearest free-running leaf buffer instead of one (``flow/cts.tcl``).
+
+ECO
+---
+
+In release 1.0 the ECO's first round took every wire off and routed the
+whole block again, the clock nets included, which moved every register's
+clock arrival: hold at FF went from +10.0 to -17.1 ps on 152 endpoints, and
+the second round had to repair it again on the new extraction. Its last
+hold repair aimed at 5 ps, read 5.0 ps, and after its own route 2.6 ps,
+which sign-off read too. The second and third rounds were a script of their
+own that repeated the first round's legalization, fill and extraction.
+
+``flow/eco.tcl`` now serves all three rounds (``ECO_ROUND``). Every round
+routes again only the signal nets of the cells it changed, of the cells
+within 1 um of them, and of the previous route's violations, and every
+clock net keeps its wires. Every hold repair aims at 15 ps, the hold cells
+are held while setup is repaired, and the third round repairs setup with
+10 ps kept first and hold last, with setup held at 10 ps.
+
+The first round's route stopped in its first iteration on a pin without
+access point, on a net that was itself being routed again:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_descriptors.slot_prim\[761\]$_SDFFE_PP0P_/SE does not have access point
+   Error: eco.tcl, 513 DRT-1231
+
+The round's way round this error read the pin from the log file, which
+was not yet written at that moment, so the round stopped. A site of
+padding on each changed cell did not help: the same pin stopped the route
+again. The round now copies the router's messages into a string
+(``utl::teeStringBegin``), takes the pin from there, takes the wires off
+the signal nets of every cell within 2 um of it, and routes again.
+
+At this commit the first round is routing again after that error.
+
+Results
+-------
+
+Figures from the stages that have run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0
+     - Run 10
+   * - tree stage: hold endpoints below 10 ps, hold buffers placed
+     - 6,407 and 97, 6,194
+     - 381, 304
+   * - global route before repair: wire length, setup at SS
+     - 1,109,212 um, -211.8 ps
+     - 1,142,277 um, -262.4 ps
+   * - global route after repair: overflow, setup at SS, hold at SS and FF
+     - 0, +0.1 ps, -38.3 and -45.7 ps
+     - 0, -7.9 ps, -52.2 and -59.2 ps
+   * - route stage: violations, setup at SS, hold at SS and FF
+     - 0 after 9 iterations, -23.9 ps, -21.2 and -30.8 ps
+     - 1 after 12 (an M5 short of net11528 against VSS), -36.9 ps, -31.0 and -40.2 ps
+   * - ECO first round, repaired in the session: setup at SS, hold at SS and FF
+     - +6.0 ps, +23.8 and +10.0 ps (1,330 cells changed)
+     - +2.1 ps, +38.2 and +15.0 ps (1,468 cells changed)
+
+Sign-off has not run on this flow yet.

@@ -31,6 +31,33 @@ of both. signoff/pending is empty. The release notes
 (doc/release_notes.rst) list what integration receives and what stays
 open. Commits after `9f707e3` change documents and run records only.
 
+## Release 1.1, in preparation
+
+Release 1.1 takes hold at every corner to 10 ps, so that a shader-engine
+top, which reads hold 4 to 6 ps worse than the block alone, still meets it,
+and recovers the area and power that the scan hops' hold buffers took in
+release 1.0. The flow for it changes from the clock tree on; the RTL and
+the outline are those of release 1.0:
+
+- the scan chains are stitched again once the tree is built, in the order
+  of a walk down the tree, so that most hops join two flops of one leaf
+  (the specification, Scan order);
+- each SRAM's clock buffer hangs two levels above the nearest leaf buffer,
+  so that the SRAM is clocked before the registers that write it;
+- the ECO routes again only the signal nets that its rounds change, keeps
+  every clock wire, aims every hold repair at 15 ps, and repairs hold last;
+  one script serves its three rounds;
+- the hand-off views add, for each mode and corner, constraints that a top
+  with the timing models only can read;
+- signoff/harbinger_oau.toml holds the release's three goals: hold of at
+  least 10 ps, cell area of at most 12,800 um2 and power at the workload of
+  at most 46.03 mW.
+
+Full run 10 runs this flow stage by stage in the working build
+(runs/closure_run10.rst). At this commit it has passed the clock tree, global and detailed routing, and is in the ECO's first round: the tree stage placed 304 hold buffers, against 6,194 in release 1.0, and the route stage ended with one router violation, which the ECO routes again. It has no sign-off figures yet. The release run from a clean checkout
+(`make signoff`, then `--record` and `--release`) has not been made yet,
+and the views in views/ are still those of release 1.0.
+
 ## RTL freeze
 
 The RTL is frozen at commit `1488805` (`rtl/` is unchanged since). Its
@@ -131,10 +158,11 @@ into `build/`.
 | `make ir-floorplan`, `make strap-share`, `make grid-drc` | static drop at the floorplan, grid share of the M6 and M7 tracks, the sign-off deck on the grid alone |
 | `make pad-sources` | copies the floorplan's pad feed points into the sign-off configuration |
 | `make cts global-route route finish` | clock tree, global and detailed routing, final database, netlist, SPEF and GDS |
-| `make eco` | the ECO on the routed database in three rounds: slew, hold and setup repair with a new route of the block; the last repairs with only the changed nets and their neighbours routed again; buffers on routed nets still over the slew limit (part of `make signoff`) |
+| `make eco` | the ECO on the routed database in three rounds, each routing again only the signal nets of the cells it changed and of their neighbours, with the clock wires kept: slew, hold and setup repair; what the first route left; routed nets still over the slew limit, setup with 10 ps kept, and hold last (part of `make signoff`) |
 | `make views`, `make views-update` | abstract LEF, Liberty for SS, TT and FF, netlists, SPEF, SDC for each mode; the committed copies in views/ |
 | `make checks`, `make checks-bad-inputs` | the project's own checks on the final layout, and each check on its bad input |
 | `make clock-report`, `make cells`, `make pictures` | clock tree figures at each corner and mode, cell composition, the pictures in runs/ |
+| `make scan-hops` | scan hops by where their two leaves part in the clock tree, with their hold at FF and their length, on the final layout |
 
 ## Documents
 
