@@ -303,8 +303,8 @@ rule's name in the model is given in parentheses.
        read 2.6 ps, which sign-off read too, so sign-off could never read
        the 10 ps that a top needs.
      - serious
-     - Every hold repair of the ECO aims at 15 ps. The clock nets keep
-       their wires in every round, the third round repairs setup first and
+     - Every hold repair of the ECO aims at 15 ps. The second and third
+       rounds keep the clock wires, and the third repairs setup first and
        hold last, with the hold cells held during setup repair.
      - Hold at SS, TT and FF in both modes at sign-off of full run 10
      - Pending: full run 10 has not reached sign-off.

@@ -84,7 +84,9 @@ est::set_parasitics_src placement
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M6 0.25
-global_route -start_incremental
+if {$round > 1} {
+  global_route -start_incremental
+}
 
 # Cells before the repairs
 remove_fillers
@@ -375,88 +377,106 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Signal nets that reach a new or resized cell
-# Clock nets keep their wires in every round, so that no register's clock
-# arrival moves: when the first round routed the whole block again in
-# release 1.0, hold at FF went from +10.0 to -17.1 ps on 152 endpoints.
-set changed_nets [dict create]
-foreach inst $changed_insts {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set changed_nets [$net getName] $net
+# Global route
+# The first round routes the whole block again, clock nets included. Its
+# 1,468 changed cells in full run 10 brought 29,288 nets to route again
+# with their neighbours, and routed around the kept wires they left 40,390
+# router violations (10,000 shorts) after 12 iterations, with setup at
+# -108.4 ps.
+if {$round == 1} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-}
-
-# Signal nets of the cells beside them
-# A new or moved cell can take the access point of a kept net's pin next to
-# it, and the router then stops with DRT-1231 on that pin: on full run 9 it
-# named the SE pin of u_descriptors.group[5].received_q[19]. Every signal
-# net of a cell within 1 um of a changed one is routed again too.
-set tile [expr {round(5.0 * $dbu)}]
-set reach [expr {round(1.0 * $dbu)}]
-set tiles [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend tiles "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" $inst
-}
-set neighbours 0
-foreach inst $changed_insts {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
-    for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
-      if {![dict exists $tiles "$tx $ty"]} {
-        continue
+  puts "eco round 1: $destroyed wires removed"
+  global_route -congestion_iterations 30 -congestion_report_file $results/$to.congestion.rpt -allow_congestion
+} else {
+  # Signal nets that reach a new or resized cell
+  # The second and third rounds keep every clock wire, so that no register's
+  # clock arrival moves: when the first round routed the whole block again in
+  # release 1.0, hold at FF went from +10.0 to -17.1 ps on 152 endpoints.
+  set changed_nets [dict create]
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set changed_nets [$net getName] $net
       }
-      foreach other [dict get $tiles "$tx $ty"] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+    }
+  }
+
+  # Signal nets of the cells beside them
+  # A new or moved cell can take the access point of a kept net's pin next to
+  # it, and the router then stops with DRT-1231 on that pin: on full run 9 it
+  # named the SE pin of u_descriptors.group[5].received_q[19]. Every signal
+  # net of a cell within 1 um of a changed one is routed again too.
+  set tile [expr {round(5.0 * $dbu)}]
+  set reach [expr {round(1.0 * $dbu)}]
+  set tiles [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend tiles "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" $inst
+  }
+  set neighbours 0
+  foreach inst $changed_insts {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
+      for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
+        if {![dict exists $tiles "$tx $ty"]} {
           continue
         }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
-            dict set changed_nets [$net getName] $net
-            incr neighbours
+        foreach other [dict get $tiles "$tx $ty"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+            continue
+          }
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
+              dict set changed_nets [$net getName] $net
+              incr neighbours
+            }
           }
         }
       }
     }
   }
-}
-puts "eco round $round: $neighbours nets of neighbouring cells routed again"
+  puts "eco round $round: $neighbours nets of neighbouring cells routed again"
 
-# Nets of the violations that the route before left
-# The route stage can stop with a few: full run 10 left one M5 short of
-# net11528 against VSS below the SRAM strip. Their signal nets are routed
-# again with the changed ones.
-set drc_report [expr {$round == 1 ? "[file rootname $from_db].drc.rpt" : "$results/$from.drc.rpt"}]
-set drc_file [open $drc_report]
-set drc_nets 0
-foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ ""} $name]]
+  # Nets of the violations that the route before left
+  # The route stage can stop with a few: full run 10 left one M5 short of
+  # net11528 against VSS below the SRAM strip. Their signal nets are routed
+  # again with the changed ones.
+  set drc_report [expr {$round == 1 ? "[file rootname $from_db].drc.rpt" : "$results/$from.drc.rpt"}]
+  set drc_file [open $drc_report]
+  set drc_nets 0
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
+      dict set changed_nets [$net getName] $net
+      incr drc_nets
+    }
   }
-  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
-    dict set changed_nets [$net getName] $net
-    incr drc_nets
+  close $drc_file
+  puts "eco round $round: $drc_nets nets of router violations in $drc_report routed again"
+  dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "eco round $round: [dict size $changed_nets] nets routed again"
+  global_route -end_incremental -congestion_report_file $results/$to.congestion.rpt
 }
-close $drc_file
-puts "eco round $round: $drc_nets nets of router violations in $drc_report routed again"
-dict for {name net} $changed_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco round $round: [dict size $changed_nets] nets routed again"
-global_route -end_incremental -congestion_report_file $results/$to.congestion.rpt
 
 # Detailed route of the changed nets
 # Should the router still stop on a pin without access, the error names the
@@ -467,10 +487,13 @@ global_route -end_incremental -congestion_report_file $results/$to.congestion.rp
 # net, and in full run 10 on the SE pin of u_descriptors.slot_prim[761],
 # whose net was already being routed again. The log file is written too
 # late to be read for the pin.
+# The whole block's route stops after iteration 11: on run 8 iteration 12
+# was the first on stubborn tiles, which grew the router past 36 GB.
+set last_iteration [expr {$round == 1 ? 11 : 12}]
 set start [clock seconds]
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $results/$to.drc.rpt -droute_end_iter 12 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $results/$to.drc.rpt -droute_end_iter $last_iteration -verbose 1} message]
   set messages [utl::teeStringEnd]
   if {!$failed} {
     break

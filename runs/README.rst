@@ -291,13 +291,14 @@ other files in this folder.
      - 13,236 cells + 5,618 SRAM (89,791 cells)
      - release_1_0.rst
    * - full run 10, scan chains in tree order, SRAM clocks earlier, ECO
-       keeping the clock wires (in progress)
+       rounds keeping the clock wires (not finished)
      - netlist of ``1488805``, release 1.0's placement
-     - ECO first round
-     - -36.9 (route stage, extracted)
+     - ECO first round (routing only the changed nets: 40,390 violations;
+       the whole block: 1)
+     - -273.2 (ECO first round, extracted, in the session)
      -
-     - -31.0 (SS), -40.2 (FF) at the route stage
+     - +3.3 (SS), -12.5 (FF) after the ECO's first round
      - 0 (global route after repair)
-     - 1 (router, route stage)
+     - 1 (router, ECO first round)
      - 304 hold buffers at the tree stage (release 1.0: 6,194)
      - closure_run10.rst

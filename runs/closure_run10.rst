@@ -74,29 +74,101 @@ hold repair aimed at 5 ps, read 5.0 ps, and after its own route 2.6 ps,
 which sign-off read too. The second and third rounds were a script of their
 own that repeated the first round's legalization, fill and extraction.
 
-``flow/eco.tcl`` now serves all three rounds (``ECO_ROUND``). Every round
-routes again only the signal nets of the cells it changed, of the cells
-within 1 um of them, and of the previous route's violations, and every
-clock net keeps its wires. Every hold repair aims at 15 ps, the hold cells
-are held while setup is repaired, and the third round repairs setup with
-10 ps kept first and hold last, with setup held at 10 ps.
+``flow/eco.tcl`` now serves all three rounds (``ECO_ROUND``). Every hold
+repair aims at 15 ps, the hold cells are held while setup is repaired, and
+the third round repairs setup with 10 ps kept first and hold last, with
+setup held at 10 ps. The second and third rounds route again only the
+signal nets of the cells they changed, of the cells within 1 um of them
+and of the previous route's violations, and every clock net keeps its
+wires.
 
-The first round's route stopped in its first iteration on a pin without
-access point, on a net that was itself being routed again:
+First round, routing only the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We first gave the first round the same incremental route, keeping the
+clock wires. It changed 1,468 cells, which brought 29,288 signal nets to
+route again with their neighbours. Its route stopped in its first
+iteration on a pin without access point, on a net that was itself being
+routed again:
 
 .. code-block:: text
 
    [ERROR DRT-1231] Pin u_descriptors.slot_prim\[761\]$_SDFFE_PP0P_/SE does not have access point
    Error: eco.tcl, 513 DRT-1231
 
-The round's way round this error read the pin from the log file, which
+The script's way round this error read the pin from the log file, which
 was not yet written at that moment, so the round stopped. A site of
 padding on each changed cell did not help: the same pin stopped the route
-again. The round now copies the router's messages into a string
+again. The script now copies the router's messages into a string
 (``utl::teeStringBegin``), takes the pin from there, takes the wires off
-the signal nets of every cell within 2 um of it, and routes again.
+the signal nets of every cell within 2 um of it (161 nets), and routes
+again. That worked, but the route did not converge around the kept wires:
 
-At this commit the first round is routing again after that error.
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 116785.
+   [INFO DRT-0199]   Number of violations = 51957.
+   [INFO DRT-0199]   Number of violations = 48975.
+   [INFO DRT-0199]   Number of violations = 40949.
+   ...
+   [INFO DRT-0199]   Number of violations = 40390.
+   eco round 1: 40390 router violations, detailed route 46.3 min
+   eco round 1 routed: func  slow  setup  -108.4 ps  hold    38.6 ps  hold under 10 ps 0
+   eco round 1 routed: func  fast  setup   220.4 ps  hold    12.5 ps  hold under 10 ps 0
+
+The report held 10,000 shorts, 10,000 end-of-line keep-out markers, 7,173
+corner spacing and 2,482 metal spacing markers, spread over the block. In
+release 1.0 the second round routed 11,307 nets this way without a
+violation, so the size of the first round's change, a third of the block's
+nets, is the likely cause, although we have not shown it. The run was
+stopped there. The first round now routes the whole block again from a new
+global route, clock nets included, as in release 1.0, and keeping the
+clock wires in it stays open.
+
+First round, routing the whole block again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the whole block routed again, the first round's repairs were the same
+(1,468 cells changed, hold repaired to 15.0 ps in the session), and the
+route converged to one violation, again an M5 short against VSS just below
+the SRAM strip. Timing moved far more than in release 1.0:
+
+.. code-block:: text
+
+   eco round 1: 82173 wires removed
+   eco round 1: 1 router violations, detailed route 43.2 min
+   eco round 1 routed: func  slow  setup  -273.2 ps  hold     3.3 ps  hold under 10 ps 8
+   eco round 1 routed: func  fast  setup   109.3 ps  hold   -12.5 ps  hold under 10 ps 122
+   eco round 1 routed: shift slow  setup   -87.6 ps  hold    25.9 ps  hold under 10 ps 0
+   eco round 1 routed: shift fast  setup   375.3 ps  hold     1.7 ps  hold under 10 ps 1
+
+In release 1.0 the same round read -29.4 ps of setup at SS and -17.1 ps of
+hold at FF after its route. A session reading the round's database and SPEF at
+SS alone gives the worst path from ``u_ingress.check_wave_q[3]`` to
+``u_descriptors.group[3].stored_q[31]``, six endpoints of that group
+between -243 and -273 ps:
+
+.. code-block:: text
+
+                        0.0    0.0   clock core_clk (rise edge)
+                      503.7  503.7   clock network delay (propagated)
+        7   56.9   27.1   31.8 1472.1 v place3675/Y (BUFx6f_ASAP7_75t_L)
+        1    0.7   35.4  374.1 1846.2 v _143095_/Y (AO32x1_ASAP7_75t_R)
+                      423.1 1673.1   clock network delay (propagated)
+                            -273.2   slack (VIOLATED)
+
+Two things stand out: the launching register is clocked 80 ps after the
+capturing one, and the AO32 behind ``place3675`` takes 374 ps, with 445 ps
+of slew at its input. The same session also warned 1,001 times that the
+SPEF names a pin that does not exist, for example ``eco_slew12205:291``:
+the ECO gives its slew buffers and their output nets the same names
+(``insert_buffer -buffer_name eco_slew -net_name eco_slew``), so a node of
+net ``eco_slew12205`` reads as a pin of instance ``eco_slew12205``, and those
+nets' parasitics are read wrongly. Whether that or a real detour causes the
+slow input, and why the launching branch is late after the clock nets were
+routed again, is not yet known. The second round, which repairs what
+this route left, was running when this record was written, and the run has
+no sign-off figures.
 
 Results
 -------
@@ -124,5 +196,8 @@ Figures from the stages that have run:
    * - ECO first round, repaired in the session: setup at SS, hold at SS and FF
      - +6.0 ps, +23.8 and +10.0 ps (1,330 cells changed)
      - +2.1 ps, +38.2 and +15.0 ps (1,468 cells changed)
+   * - ECO first round, whole block routed again: violations, setup at SS, hold at SS and FF
+     - 0, -29.4 ps, -4.7 and -17.1 ps
+     - 1, -273.2 ps, +3.3 and -12.5 ps
 
 Sign-off has not run on this flow yet.

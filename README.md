@@ -44,9 +44,11 @@ the outline are those of release 1.0:
   (the specification, Scan order);
 - each SRAM's clock buffer hangs two levels above the nearest leaf buffer,
   so that the SRAM is clocked before the registers that write it;
-- the ECO routes again only the signal nets that its rounds change, keeps
-  every clock wire, aims every hold repair at 15 ps, and repairs hold last;
-  one script serves its three rounds;
+- the ECO aims every hold repair at 15 ps, holds the hold cells while it
+  repairs setup, and repairs hold last; one script serves its three rounds,
+  and the second and third route again only the signal nets they change and
+  keep every clock wire (the first still routes the whole block again, see
+  below);
 - the hand-off views add, for each mode and corner, constraints that a top
   with the timing models only can read;
 - signoff/harbinger_oau.toml holds the release's three goals: hold of at
@@ -54,9 +56,9 @@ the outline are those of release 1.0:
   at most 46.03 mW.
 
 Full run 10 runs this flow stage by stage in the working build
-(runs/closure_run10.rst). At this commit it has passed the clock tree, global and detailed routing, and is in the ECO's first round: the tree stage placed 304 hold buffers, against 6,194 in release 1.0, and the route stage ended with one router violation, which the ECO routes again. It has no sign-off figures yet. The release run from a clean checkout
+(runs/closure_run10.rst). It has passed the clock tree, global and detailed routing and the ECO's first round: the tree stage placed 304 hold buffers, against 6,194 in release 1.0, and only 48 of the 15,000 scan hops were below 10 ps there before repair, against 5,828. The ECO's first round, with the whole block routed again, read -273.2 ps of setup at SS and -12.5 ps of hold at FF, far worse than in release 1.0, and the cause is not yet found. Routing only the first round's changed nets and keeping the clock wires left 40,390 router violations, so the first round routes the whole block again, as in release 1.0. Run 10 has no sign-off figures. The release run from a clean checkout
 (`make signoff`, then `--record` and `--release`) has not been made yet,
-and the views in views/ are still those of release 1.0.
+and the views in views/ are those of release 1.0's layout. The constraints for a top with the models only (`views/*.top.sdc`) were written from that layout by this flow's `make views`, which built the other ten views equal to the committed ones.
 
 ## RTL freeze
 
@@ -116,25 +118,29 @@ from a clean checkout of its commit ends SIGNOFF PASS, the record and
 release runs pass, the committed views equal those built, and the release
 notes are in doc/release_notes.rst.
 
-Open (none of these is a sign-off miss):
+Open in release 1.0 (none of these is a sign-off miss of that release):
 - hold at FF is met by 2.6 ps only, at an SRAM write pin, which leaves less
-  than the 4 to 6 ps that hold reads worse inside a top;
+  than the 4 to 6 ps that hold reads worse inside a top (release 1.1's
+  hold goal, with the SRAM clocks earlier and the ECO aiming at 15 ps);
+- scan hops: most hold buffers (6,665 of 7,719) serve only scan inputs fed
+  straight from the previous flop (release 1.1's chains in tree order);
 - the ECO's first round routes the clock nets again too, which moved hold by
-  up to 27 ps in run 9; the second round recovers it, but keeping the clock
-  wires in the first round would be the better fix;
+  up to 27 ps in run 9. Release 1.1's flow keeps the clock wires in the
+  second and third rounds only: routing only the first round's changed
+  nets around the kept wires left 40,390 router violations in full run 10
+  (runs/closure_run10.rst);
 - the ECO's later rounds route again the signal nets of every cell within
   1 um of a changed one, because the router stopped on a kept pin beside a
-  new cell (DRT-1231); a 30% slew margin in the second round stopped it on
-  a pin whose net was already being routed again, and is not used;
-- the ECO's second and third rounds repeat two blocks of the first round's
-  script (legalizing the changed cells, and the fill and extraction of the
-  route stage) instead of sharing them;
-- scan hops: most hold buffers (6,665 of 7,719) serve only scan inputs fed
-  straight from the previous flop;
+  new cell (DRT-1231);
 - signals route on M2 to M6: the router takes the kit's Pad layer as the
   layer above M7 and crashes in track assignment, and no router setting
   that keeps the technology as specified avoids it;
 - mutants 14 and 95 are proved only in part (runs/mutants.rst).
+
+Open for release 1.1: full run 10 to sign-off with the three goals, the
+views from its layout, the worst paths of each corner and mode and the
+before-and-after table against release 1.0, the pictures, and the release
+run from a clean checkout.
 
 ## Using the repository
 
@@ -158,7 +164,7 @@ into `build/`.
 | `make ir-floorplan`, `make strap-share`, `make grid-drc` | static drop at the floorplan, grid share of the M6 and M7 tracks, the sign-off deck on the grid alone |
 | `make pad-sources` | copies the floorplan's pad feed points into the sign-off configuration |
 | `make cts global-route route finish` | clock tree, global and detailed routing, final database, netlist, SPEF and GDS |
-| `make eco` | the ECO on the routed database in three rounds, each routing again only the signal nets of the cells it changed and of their neighbours, with the clock wires kept: slew, hold and setup repair; what the first route left; routed nets still over the slew limit, setup with 10 ps kept, and hold last (part of `make signoff`) |
+| `make eco` | the ECO on the routed database in three rounds: slew, hold and setup repair with a new route of the block; what that route left, with only the changed signal nets and their neighbours routed again and the clock wires kept; routed nets still over the slew limit, setup with 10 ps kept, and hold last, routed the same way (part of `make signoff`) |
 | `make views`, `make views-update` | abstract LEF, Liberty for SS, TT and FF, netlists, SPEF, SDC for each mode; the committed copies in views/ |
 | `make checks`, `make checks-bad-inputs` | the project's own checks on the final layout, and each check on its bad input |
 | `make clock-report`, `make cells`, `make pictures` | clock tree figures at each corner and mode, cell composition, the pictures in runs/ |
