@@ -160,15 +160,33 @@ between -243 and -273 ps:
 Two things stand out: the launching register is clocked 80 ps after the
 capturing one, and the AO32 behind ``place3675`` takes 374 ps, with 445 ps
 of slew at its input. The same session also warned 1,001 times that the
-SPEF names a pin that does not exist, for example ``eco_slew12205:291``:
-the ECO gives its slew buffers and their output nets the same names
-(``insert_buffer -buffer_name eco_slew -net_name eco_slew``), so a node of
-net ``eco_slew12205`` reads as a pin of instance ``eco_slew12205``, and those
-nets' parasitics are read wrongly. Whether that or a real detour causes the
+SPEF names a pin that does not exist, for example ``eco_slew12205:291``
+(the round's own session and the second round's gave the same warnings,
+and release 1.0's ECO logs none). The ECO gives its slew buffers and their
+output nets the same names (``insert_buffer -buffer_name eco_slew
+-net_name eco_slew``), so a node of net ``eco_slew12205`` may read as a pin
+of instance ``eco_slew12205``, which would drop part of those nets'
+parasitics. Release 1.0 named its three slew buffers the same way without
+the warning, so this is not settled. Whether it or a real detour causes the
 slow input, and why the launching branch is late after the clock nets were
-routed again, is not yet known. The second round, which repairs what
-this route left, was running when this record was written, and the run has
-no sign-off figures.
+routed again, is not yet known.
+
+The second round repaired that in its session, with 420 cells changed:
+
+.. code-block:: text
+
+   eco round 2 repaired: func  slow  setup     0.6 ps  hold    39.7 ps  hold under 10 ps 0
+   eco round 2 repaired: func  fast  setup   225.8 ps  hold    15.0 ps  hold under 10 ps 0
+   eco round 2: 12919 nets routed again
+
+Its route stopped twice on a pin without access (the D pins of
+``u_buffer_regs.g_buffer[6].size_reg[0]`` and
+``u_buffer_regs.g_buffer[0].counter_reg[30]``). Each time the script found
+the pin in the router's messages, cleared the wires around it (146 and 390
+nets) and routed again; after the first restart the violations fell from
+64,185 to 9,360 in two iterations. The round was still routing when the
+session ended, so the third round, the finishing stage, the views and
+sign-off did not run on this flow, and the run has no sign-off figures.
 
 Results
 -------
@@ -200,4 +218,5 @@ Figures from the stages that have run:
      - 0, -29.4 ps, -4.7 and -17.1 ps
      - 1, -273.2 ps, +3.3 and -12.5 ps
 
-Sign-off has not run on this flow yet.
+Sign-off has not run on this flow yet. The routed figures above are read
+in the ECO's own sessions from their extraction, not by sign-off.

@@ -56,7 +56,7 @@ the outline are those of release 1.0:
   at most 46.03 mW.
 
 Full run 10 runs this flow stage by stage in the working build
-(runs/closure_run10.rst). It has passed the clock tree, global and detailed routing and the ECO's first round: the tree stage placed 304 hold buffers, against 6,194 in release 1.0, and only 48 of the 15,000 scan hops were below 10 ps there before repair, against 5,828. The ECO's first round, with the whole block routed again, read -273.2 ps of setup at SS and -12.5 ps of hold at FF, far worse than in release 1.0, and the cause is not yet found. Routing only the first round's changed nets and keeping the clock wires left 40,390 router violations, so the first round routes the whole block again, as in release 1.0. Run 10 has no sign-off figures. The release run from a clean checkout
+(runs/closure_run10.rst). It has passed the clock tree, global and detailed routing and the ECO's first round: the tree stage placed 304 hold buffers, against 6,194 in release 1.0, and only 48 of the 15,000 scan hops were below 10 ps there before repair, against 5,828. The ECO's first round, with the whole block routed again, read -273.2 ps of setup at SS and -12.5 ps of hold at FF, far worse than in release 1.0, and the cause is not yet found. Routing only the first round's changed nets and keeping the clock wires left 40,390 router violations, so the first round routes the whole block again, as in release 1.0. The second round repaired setup to +0.6 ps and hold to 15.0 ps in its session and was still routing when the session ended; run 10 has no sign-off figures. The release run from a clean checkout
 (`make signoff`, then `--record` and `--release`) has not been made yet,
 and the views in views/ are those of release 1.0's layout. The constraints for a top with the models only (`views/*.top.sdc`) were written from that layout by this flow's `make views`, which built the other ten views equal to the committed ones.
 
