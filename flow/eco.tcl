@@ -175,8 +175,10 @@ proc split_slow_nets {} {
     }
     set count [llength $pins]
     set location [list [expr {$load_x / $count / double($dbu)}] [expr {$load_y / $count / double($dbu)}]]
+    # Net and buffer take different stems: with one name for both, the SPEF's
+    # internal nodes (net:n) read as instance pins (STA-1652, run 10)
     insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R -location $location \
-      -buffer_name eco_slew -net_name eco_slew
+      -buffer_name eco_slew -net_name eco_slew_net
     puts "eco: $net_name, $count loads over the slew limit given a buffer at $location um"
   }
   puts "eco: [dict size $slow_loads] nets over the slew limit split"
@@ -314,7 +316,7 @@ if {$round == 1} {
           break
         }
         insert_buffer -load_pins [list $pin] -buffer_cell $hold_cell -location [pin_location $pin] \
-          -buffer_name eco_hold -net_name eco_hold
+          -buffer_name eco_hold -net_name eco_hold_net
         incr chain_count
       }
       if {$cells > 0} {
