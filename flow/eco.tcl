@@ -138,8 +138,12 @@ proc repair_hold_both_modes {margin setup_margin} {
 # repair_design judges a net by its own Steiner estimate, which misses the
 # slew of a long routed wire (net8375 carried 100 ps at its BUFx5 and 544 ps
 # at loads 60 to 110 um away). Each net still over the limit on the
-# extraction gets one buffer at the centre of its failing loads, driving
-# those loads.
+# extraction gets one buffer, driving those loads, a third of the way from
+# its driver to the centre of its failing loads. At the centre itself, a net
+# with one far load got the buffer on top of that load and kept its whole
+# wire on the driver: in full run 10 port ab_data[225] then drove 101 um to
+# its new buffer (611 ps at its input at SS), and place6623, a BUFx2, 72 um
+# (442 ps).
 proc split_slow_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -164,6 +168,21 @@ proc split_slow_nets {} {
     }
   }
   dict for {net_name loads} $slow_loads {
+    set net [[lindex [dict values $loads] 0] getNet]
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [lrange [$bterm getFirstPinLocation] 1 2]
+      }
+    }
+    if {[llength $driver] != 2} {
+      error "eco: no driver found for $net_name"
+    }
     set load_x 0
     set load_y 0
     set pins {}
@@ -174,7 +193,9 @@ proc split_slow_nets {} {
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
     set count [llength $pins]
-    set location [list [expr {$load_x / $count / double($dbu)}] [expr {$load_y / $count / double($dbu)}]]
+    lassign $driver driver_x driver_y
+    set location [list [expr {($driver_x + ($load_x / double($count) - $driver_x) / 3.0) / $dbu}] \
+                      [expr {($driver_y + ($load_y / double($count) - $driver_y) / 3.0) / $dbu}]]
     # Net and buffer take different stems: with one name for both, the SPEF's
     # internal nodes (net:n) read as instance pins (STA-1652, run 10)
     insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R -location $location \
@@ -346,14 +367,17 @@ if {$round == 2} {
 # Sign-off reads some paths a few picoseconds worse than this session, which
 # among other things takes the input delays from another register near the
 # mean clock arrival: after the third round of full run 9 this session read
-# +7.0 ps at SS and sign-off -0.06 ps, from ab_valid. The setup repair
-# therefore keeps 10 ps, and the hold repair runs after it, so that nothing
-# after the last hold repair takes hold back.
+# +7.0 ps at SS and sign-off -0.06 ps, from ab_valid, and release 1.0 read
+# +10.2 and +2.8 ps. The round's own route then moved setup by -1.1 ps in
+# release 1.0 and by -17.4 ps in full run 10 (8,554 nets routed again). The
+# setup repair therefore keeps 20 ps; the hold repair runs after it, so that
+# nothing after the last hold repair takes hold back, and may take setup
+# down to 10 ps.
 if {$round == 3} {
   unset_case_analysis [get_ports scan_en]
   split_slow_nets
   set_case_analysis 0 [get_ports scan_en]
-  repair_setup_keeping_hold 10
+  repair_setup_keeping_hold 20
   repair_hold_both_modes $hold_margin 10
 }
 report_modes "eco round $round repaired"
@@ -386,14 +410,14 @@ check_placement -verbose
 # router violations (10,000 shorts) after 12 iterations, with setup at
 # -108.4 ps.
 if {$round == 1} {
-  set destroyed 0
+  set routed_nets {}
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr destroyed
+      lappend routed_nets $net
     }
   }
-  puts "eco round 1: $destroyed wires removed"
+  puts "eco round 1: [llength $routed_nets] wires removed"
   global_route -congestion_iterations 30 -congestion_report_file $results/$to.congestion.rpt -allow_congestion
 } else {
   # Signal nets that reach a new or resized cell
@@ -477,6 +501,7 @@ if {$round == 1} {
     }
   }
   puts "eco round $round: [dict size $changed_nets] nets routed again"
+  set routed_nets [dict values $changed_nets]
   global_route -end_incremental -congestion_report_file $results/$to.congestion.rpt
 }
 
@@ -489,6 +514,13 @@ if {$round == 1} {
 # net, and in full run 10 on the SE pin of u_descriptors.slot_prim[761],
 # whose net was already being routed again. The log file is written too
 # late to be read for the pin.
+# Every net that the round routes loses its wires again before each new
+# attempt, so that nothing of the stopped route is kept. In full run 10 the
+# second round stopped after its second iteration with 9,369 violations and
+# the route that followed ended on the same 9,369; clearing the round's nets
+# as well (run 11) began that route on the same 74,155 violations as
+# without, so the 9,369 are a floor that the router leaves, not the stopped
+# route's wires.
 # The whole block's route stops after iteration 11: on run 8 iteration 12
 # was the first on stubborn tiles, which grew the router past 36 GB.
 set last_iteration [expr {$round == 1 ? 11 : 12}]
@@ -507,6 +539,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 5 || $message ne "DRT-1231" || $iterm eq "NULL"} {
     error $message
   }
+  foreach net $routed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set box [[$iterm getInst] getBBox]
   set reach [expr {round(2.0 * $attempt * $dbu)}]
   set cleared {}
@@ -521,13 +558,14 @@ for {set attempt 1} {1} {incr attempt} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         lappend cleared [$net getName]
+        lappend routed_nets $net
       }
     }
   }
-  if {[llength $cleared] == 0} {
+  if {[llength $routed_nets] == 0} {
     error "$message on $pin_name, and no wire near it is left to clear"
   }
-  puts "eco round $round: $pin_name without access, [llength $cleared] nets near it routed again"
+  puts "eco round $round: $pin_name without access, [llength $cleared] nets near it and the round's [llength $routed_nets] routed again"
 }
 puts [format "eco round $round: %d router violations, detailed route %.1f min" [drt::detailed_route_num_drvs] \
   [expr {([clock seconds] - $start) / 60.0}]]

@@ -291,14 +291,15 @@ other files in this folder.
      - 13,236 cells + 5,618 SRAM (89,791 cells)
      - release_1_0.rst
    * - full run 10, scan chains in tree order, SRAM clocks earlier, ECO
-       rounds keeping the clock wires (not finished)
+       rounds keeping the clock wires, at ``a16d03e`` (ECO again from its
+       first round)
      - netlist of ``1488805``, release 1.0's placement
-     - ECO first round (routing only the changed nets: 40,390 violations;
-       the whole block: 1)
-     - -273.2 (ECO first round, extracted, in the session)
-     -
-     - +3.3 (SS), -12.5 (FF) after the ECO's first round
+     - GDS, views, sign-off (SIGNOFF FAIL: setup, slew; the three goals met)
+     - -7.1 (sign-off; 5 endpoints)
+     - -0.017
+     - +38.3 (SS), +22.9 (TT), +14.5 (FF)
      - 0 (global route after repair)
-     - 1 (router, ECO first round)
-     - 304 hold buffers at the tree stage (release 1.0: 6,194)
+     - 0 (router; the second ECO round stuck at 9,369, the third cleared
+       them), 0 beyond the stock rules (deck)
+     - 12,690 cells + 5,618 SRAM (84,197 cells, 1,897 hold buffers)
      - closure_run10.rst

@@ -119,9 +119,10 @@ again. That worked, but the route did not converge around the kept wires:
 The report held 10,000 shorts, 10,000 end-of-line keep-out markers, 7,173
 corner spacing and 2,482 metal spacing markers, spread over the block. In
 release 1.0 the second round routed 11,307 nets this way without a
-violation, so the size of the first round's change, a third of the block's
-nets, is the likely cause, although we have not shown it. The run was
-stopped there. The first round now routes the whole block again from a new
+violation, so we first took the size of the first round's change, a third
+of the block's nets, for the cause. The second round, below, points to
+another one: the route that stopped left its wires in the database, and
+the route after it kept them. The run was stopped there. The first round now routes the whole block again from a new
 global route, clock nets included, as in release 1.0, and keeping the
 clock wires in it stays open.
 
@@ -218,5 +219,230 @@ Figures from the stages that have run:
      - 0, -29.4 ps, -4.7 and -17.1 ps
      - 1, -273.2 ps, +3.3 and -12.5 ps
 
-Sign-off has not run on this flow yet. The routed figures above are read
-in the ECO's own sessions from their extraction, not by sign-off.
+The routed figures above are read in the ECO's own sessions from their
+extraction, not by sign-off.
+
+The ECO again, to sign-off
+--------------------------
+
+Commit ``a16d03e`` gave the slow nets' buffers and their output nets
+different name stems (``eco_slew``, ``eco_slew_net``; ``eco_hold``,
+``eco_hold_net``), and the working build ran ``make THREADS=8 signoff``
+again from the ECO's first round, at 8 threads, beside a clean checkout of
+the same commit (stopped later, see below).
+
+First round
+~~~~~~~~~~~
+
+The session no longer warns about the SPEF (no STA-1652), and every figure
+of the round is the same as before, -273.2 ps of setup at SS included. The
+names were therefore not the cause. The net behind the slow AO32 input,
+``net3675`` (``place3675``, a BUFx6f, and seven loads between x = 77 and
+190 um), shows what the new route of the whole block did to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extraction of ``net3675``
+     - Capacitance
+     - Resistance, sum of segments
+   * - route stage
+     - 33.6 fF
+     - 6,255 ohm in 112 segments
+   * - ECO first round, whole block routed again
+     - 53.9 fF
+     - 10,176 ohm in 139 segments
+
+The repair of the round had timed that net on the route stage's extraction;
+the new global and detailed route gave it a longer path, and gave the
+launching register a later clock. Both come from routing the whole block
+again, which is what keeping the clock wires in the first round is meant to
+end.
+
+Second round: a floor of violations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round changed 421 cells and routed 12,930 nets again. Its route
+stopped twice on a pin without access, and the script routed again each
+time:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_buffer_regs.g_buffer\[6\].size_reg\[0\]$_DFF_P_/D does not have access point
+   eco round 2: ... without access, 146 nets near it routed again
+   [INFO DRT-0199]   Number of violations = 64206.
+   [INFO DRT-0199]   Number of violations = 9369.
+   [ERROR DRT-1231] Pin u_buffer_regs.g_buffer\[0\].counter_reg\[30\]$_SDFF_PP0_/D does not have access point
+   eco round 2: ... without access, 390 nets near it routed again
+   [INFO DRT-0199]   Number of violations = 74155.
+   [INFO DRT-0199]   Number of violations = 18864.
+   ...
+   [INFO DRT-0199]   Number of violations = 9369.
+   eco round 2: 9369 router violations, detailed route 67.8 min
+
+The first stop came in pin access, before any iteration. The second came at
+the start of the third iteration, when the route held 9,369 violations, and
+the route after it ended on the same 9,369, unchanged from its eighth to its
+thirteenth iteration. The report held 3,844 corner spacing, 2,210
+end-of-line keep-out, 1,600 short and 637 metal spacing markers and 560
+areas left to check, spread over 75 of the block's 20 um tiles, 1,195 of
+them against VDD or VSS.
+
+We first read this as the stopped route's wires kept in the database, since
+the script had cleared only the wires near the pin, and the script now
+clears every net of the round before it routes again. Run 11 (below) shows
+that this was not the cause: with every net of the round cleared, the
+route after the second stop began on the same 74,155 violations. Both
+routes rather ran down to one floor of 9,369 violations that the router
+does not repair. The first round's incremental attempt (above) ended
+likewise on a floor, 40,390, from its seventh iteration. The third round
+cleared the floor by routing the violation nets again; why the router
+leaves them in the second round is not known.
+
+Third round and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third round takes the previous route's violation nets into its route:
+with 5,613 of them, 2,817 neighbours and the nets of its 56 changed cells,
+it routed 8,554 nets and converged to no violation in eight iterations
+(64,016, 10,226, 7,312, 465, 19, 5, 5, 0) in 40.6 min. That route moved
+setup at SS from +10.3 ps, as repaired, to -7.1 ps:
+
+.. code-block:: text
+
+   eco round 3 repaired: func  slow  setup    10.3 ps  hold    37.8 ps  hold under 10 ps 0
+   eco round 3 repaired: func  fast  setup   226.0 ps  hold    15.0 ps  hold under 10 ps 0
+   eco: 41 nets over the slew limit split
+   eco round 3 routed: func  slow  setup    -7.1 ps  hold    38.3 ps  hold under 10 ps 0
+   eco round 3 routed: func  fast  setup   228.7 ps  hold    14.1 ps  hold under 10 ps 0
+
+Sign-off of this layout (``signoff run`` in ``make signoff``, working
+build, 07:47 UTC) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 1214 s
+        fail slew/func/SS: 4 pins over; worst eco_slew13898/A 0.6111 ns (at most 0.32), eco_slew13901/A 0.4417 ns (at most 0.32)
+   FAIL  slack        35 of 36 items passed, 1233 s
+        fail setup/func/SS: -0.007127 ns (at least 0), u_store.head[0]$_SDFF_PP0_/QN to u_descriptors.group[6].stored_q[1]$_SDFF_PP0_/D; 5 of 31000 endpoints miss, by 0.01654 ns in all
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       20 of 22 items passed, 0 s
+        fail cell_area_um2: 12690, recorded as 13236 (within 265)
+        fail wire_length_um: 9.8121e+05, recorded as 9.4165e+05 (within 1.88e+04)
+   SIGNOFF FAIL harbinger_oau (not signed off): 26 passed; failed: slack, electrical, rebuilt, record; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` and ``record`` compare with the committed views and
+runs/signoff.csv, which still hold release 1.0's layout, and fail as they
+must until a release renews them. The two real misses:
+
+- Setup at SS, -7.1 ps on five endpoints: the third round's route of 8,554
+  nets took 17.4 ps from the repaired +10.3 ps. The third round's setup
+  repair now keeps 20 ps rather than 10: sign-off
+  read 7.0 and 7.4 ps worse than the session's last figure in full run 9 and
+  release 1.0 (here it read the same -7.1 ps).
+- Slew on four pins: ``split_slow_nets`` put each new buffer at the centre of
+  the slow loads. Port ``ab_data[225]`` (pin at x = 70.6 um) has one load,
+  the BUFx16f ``wire3627`` at x = 171.8 um (release 1.0 had it there too);
+  the new buffer landed on top of it and the port still drove 101 um of wire
+  (48.4 fF, 611 ps at SS). ``place6623``, a BUFx2 at x = 194 um, drove 72 um
+  to its new buffer at x = 122 um (442 ps). The buffer now goes a third of
+  the way from the driver to the loads' centre.
+
+Results of run 10
+~~~~~~~~~~~~~~~~~
+
+Sign-off's figures of this layout against release 1.0's (both from
+``signoff run``; release 1.0 from its release layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Run 10
+   * - setup at SS, func / shift
+     - +2.8 / +956.0 ps
+     - -7.1 / +958.8 ps
+   * - setup at TT and FF, func
+     - +157.5 and +219.6 ps
+     - +158.8 and +224.9 ps
+   * - hold at SS, TT and FF (both modes alike)
+     - +18.1, +11.6, +2.6 ps
+     - +38.3, +22.9, +14.5 ps
+   * - cell area (goal at most 12,800 um2)
+     - 13,235.5 um2
+     - 12,689.8 um2
+   * - power at the workload (goal at most 46.03 mW)
+     - 46.026 mW
+     - 46.027 mW
+   * - cells; hold buffers; hold buffers that end only on scan inputs (``make cells``)
+     - 89,791; 7,719 (787.8 um2); 6,665 (680.2 um2)
+     - 84,197; 1,897 (193.6 um2); 495 (50.5 um2)
+   * - wire length, vias
+     - 941,646 um, 1,193,875
+     - 981,210 um, 1,222,633
+   * - router violations, deck markers judged
+     - 0, 0
+     - 0, 0
+   * - static IR drop (worst rail)
+     - 1.465%
+     - 1.467%
+   * - clock-pin slew at TT, port skew of ``core_clk`` at SS (limit 62.5 ps)
+     - 42.5 ps, 31.8 ps
+     - 45.4 ps, 32.2 ps
+
+The scan hops on the final layout (``make scan-hops``, extraction at FF)
+against release 1.0's final layout:
+
+.. code-block:: text
+
+   release 1.0:
+   scan_hops: 15000 hops from flops, 8 from scan_in ports, 232 under 10 ps, 56067 um from output to scan input
+
+   run 10:
+   scan_hops:  0  13418    15.0    20.1      0
+   scan_hops:  3    240    15.2    40.1      0
+   scan_hops:  6      7    19.9    62.0      0
+   scan_hops:  9      2    67.4    70.0      0
+   scan_hops: 15000 hops from flops, 8 from scan_in ports, 0 under 10 ps, 72967 um from output to scan input
+
+Power did not fall with 5,822 hold buffers fewer. By group (mW, release 1.0
+against run 10): combinational 4.209 against 4.188, sequential 7.749
+against 7.747, clock 8.954 against 8.977, SRAMs 25.114 against 25.116;
+leakage 1.170 against 1.172. The hold buffers' share was small, and the
+clock network, which the scan order does not change, takes 0.02 mW more;
+why is not known. Power meets the goal of 46.03 mW by 0.003 mW and is
+0.002 mW above release 1.0's unrounded figure.
+
+The clean checkout
+~~~~~~~~~~~~~~~~~~
+
+A clean checkout of ``a16d03e`` started ``make THREADS=8 signoff`` at the
+same time, to serve as the release run. Its placement, clock tree, global
+route and detailed route databases had the working build's sizes to the
+byte. Once the working build showed the second round's stuck route and the
+setup miss, which the clean run would repeat, it was stopped in its ECO
+first round. Release 1.1 has no release run yet.
+
+Run 11: the ECO's fixes, from run 10's first round
+--------------------------------------------------
+
+Run 11 runs the ECO's second and third rounds, the finishing stage and
+sign-off again with the fixes above, in a build of its own that took run
+10's stages up to and including the ECO's first round. The first round was
+not run again: the fixes change only the setup margin of the third round,
+the placement of a slow net's buffer (used in the first round too; run 10's
+first round placed its 31 buffers the earlier way) and what is cleared
+after a stopped route, which the first round did not meet. Its stamp was
+written by hand for the new script.
+
+The second round repaired and stopped on the same pins as in run 10, and
+after the second stop, with all 13,466 nets of the round cleared, its route
+began on the same 74,155 violations:
+
+.. code-block:: text
+
+   eco round 2: u_buffer_regs.g_buffer\[0\].counter_reg\[30\]$_SDFF_PP0_/D without access, 390 nets near it and the round's 13466 routed again
+   [INFO DRT-0199]   Number of violations = 74155.
+
+Run 11 had not ended when this record was written.

@@ -29,7 +29,9 @@ the other two runs. The release run built full run 9's final layout
 (runs/closure_run9.rst) again byte for byte, so the figures below are those
 of both. signoff/pending is empty. The release notes
 (doc/release_notes.rst) list what integration receives and what stays
-open. Commits after `9f707e3` change documents and run records only.
+open. Commits after `9f707e3` change the flow towards release 1.1 (below),
+the documents and the run records; release 1.0 is rebuilt from its own
+commit.
 
 ## Release 1.1, in preparation
 
@@ -55,10 +57,40 @@ the outline are those of release 1.0:
   least 10 ps, cell area of at most 12,800 um2 and power at the workload of
   at most 46.03 mW.
 
-Full run 10 runs this flow stage by stage in the working build
-(runs/closure_run10.rst). It has passed the clock tree, global and detailed routing and the ECO's first round: the tree stage placed 304 hold buffers, against 6,194 in release 1.0, and only 48 of the 15,000 scan hops were below 10 ps there before repair, against 5,828. The ECO's first round, with the whole block routed again, read -273.2 ps of setup at SS and -12.5 ps of hold at FF, far worse than in release 1.0, and the cause is not yet found. Routing only the first round's changed nets and keeping the clock wires left 40,390 router violations, so the first round routes the whole block again, as in release 1.0. The second round repaired setup to +0.6 ps and hold to 15.0 ps in its session and was still routing when the session ended; run 10 has no sign-off figures. The release run from a clean checkout
-(`make signoff`, then `--record` and `--release`) has not been made yet,
-and the views in views/ are those of release 1.0's layout. The constraints for a top with the models only (`views/*.top.sdc`) were written from that layout by this flow's `make views`, which built the other ten views equal to the committed ones.
+Full run 10 ran this flow in the working build to sign-off, with the ECO
+again from its first round at commit `a16d03e` (runs/closure_run10.rst).
+Sign-off of its layout met the three goals of release 1.1 and missed two
+limits:
+
+    PASS  goals        6 of 6 items passed
+    FAIL  electrical   slew/func/SS: 4 pins over; worst eco_slew13898/A 0.6111 ns (at most 0.32)
+    FAIL  slack        setup/func/SS: -0.007127 ns; 5 of 31000 endpoints miss
+    SIGNOFF FAIL harbinger_oau (not signed off): 26 passed; failed: slack, electrical, rebuilt, record
+
+| Figure (sign-off) | Release 1.0 | Full run 10 |
+|---|---|---|
+| Hold at SS, TT, FF (both modes alike) | +18.1, +11.6, +2.6 ps | +38.3, +22.9, +14.5 ps |
+| Setup at SS, func | +2.8 ps | -7.1 ps (5 endpoints) |
+| Cell area (goal <= 12,800 um2) | 13,235.5 um2 | 12,689.8 um2 |
+| Power at the workload (goal <= 46.03 mW) | 46.026 mW | 46.027 mW |
+| Cells; hold buffers; hold buffers only on scan inputs (`make cells`) | 89,791; 7,719; 6,665 | 84,197; 1,897; 495 |
+| Wire length | 941,646 um | 981,210 um |
+
+(`rebuilt` and `record` compare with the committed views and
+runs/signoff.csv, which hold release 1.0's layout.) Both misses come from
+the ECO. Its second round's route ran down to a floor of 9,369 violations
+that the router did not repair (the cause is not known); the third round
+cleared them by routing 8,554 nets again, which took setup from +10.3 to
+-7.1 ps. And the slow-net split put a buffer at the centre of the slow
+loads, so that a net with one far load, the port `ab_data[225]`, kept its
+101 um of wire. The third round's setup repair now keeps 20 ps, and the
+split buffer goes a third of the way from the driver (`flow/eco.tcl`).
+These fixes have not yet been through sign-off.
+The release run from a clean checkout (`make signoff`, then `--record` and
+`--release`) has not been made, and the views in views/ are those of
+release 1.0's layout; the constraints for a top with the models only
+(`views/*.top.sdc`) were written from that layout by this flow's
+`make views`, which built the other ten views equal to the committed ones.
 
 ## RTL freeze
 
@@ -137,9 +169,10 @@ Open in release 1.0 (none of these is a sign-off miss of that release):
   that keeps the technology as specified avoids it;
 - mutants 14 and 95 are proved only in part (runs/mutants.rst).
 
-Open for release 1.1: full run 10 to sign-off with the three goals, the
-views from its layout, the worst paths of each corner and mode and the
-before-and-after table against release 1.0, the pictures, and the release
+Open for release 1.1: a layout of the fixed ECO that passes sign-off
+(setup at SS and slew missed in full run 10), keeping the clock wires in the
+ECO's first round, the views, worst paths and pictures from the release
+layout, the before-and-after table from the release run, and the release
 run from a clean checkout.
 
 ## Using the repository
@@ -164,7 +197,7 @@ into `build/`.
 | `make ir-floorplan`, `make strap-share`, `make grid-drc` | static drop at the floorplan, grid share of the M6 and M7 tracks, the sign-off deck on the grid alone |
 | `make pad-sources` | copies the floorplan's pad feed points into the sign-off configuration |
 | `make cts global-route route finish` | clock tree, global and detailed routing, final database, netlist, SPEF and GDS |
-| `make eco` | the ECO on the routed database in three rounds: slew, hold and setup repair with a new route of the block; what that route left, with only the changed signal nets and their neighbours routed again and the clock wires kept; routed nets still over the slew limit, setup with 10 ps kept, and hold last, routed the same way (part of `make signoff`) |
+| `make eco` | the ECO on the routed database in three rounds: slew, hold and setup repair with a new route of the block; what that route left, with only the changed signal nets and their neighbours routed again and the clock wires kept; routed nets still over the slew limit, setup with 20 ps kept, and hold last, routed the same way (part of `make signoff`) |
 | `make views`, `make views-update` | abstract LEF, Liberty for SS, TT and FF, netlists, SPEF, SDC for each mode; the committed copies in views/ |
 | `make checks`, `make checks-bad-inputs` | the project's own checks on the final layout, and each check on its bad input |
 | `make clock-report`, `make cells`, `make pictures` | clock tree figures at each corner and mode, cell composition, the pictures in runs/ |
