@@ -410,14 +410,14 @@ check_placement -verbose
 # router violations (10,000 shorts) after 12 iterations, with setup at
 # -108.4 ps.
 if {$round == 1} {
-  set routed_nets {}
+  set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      lappend routed_nets $net
+      incr destroyed
     }
   }
-  puts "eco round 1: [llength $routed_nets] wires removed"
+  puts "eco round 1: $destroyed wires removed"
   global_route -congestion_iterations 30 -congestion_report_file $results/$to.congestion.rpt -allow_congestion
 } else {
   # Signal nets that reach a new or resized cell
@@ -501,7 +501,6 @@ if {$round == 1} {
     }
   }
   puts "eco round $round: [dict size $changed_nets] nets routed again"
-  set routed_nets [dict values $changed_nets]
   global_route -end_incremental -congestion_report_file $results/$to.congestion.rpt
 }
 
@@ -514,13 +513,10 @@ if {$round == 1} {
 # net, and in full run 10 on the SE pin of u_descriptors.slot_prim[761],
 # whose net was already being routed again. The log file is written too
 # late to be read for the pin.
-# Every net that the round routes loses its wires again before each new
-# attempt, so that nothing of the stopped route is kept. In full run 10 the
-# second round stopped after its second iteration with 9,369 violations and
-# the route that followed ended on the same 9,369; clearing the round's nets
-# as well (run 11) began that route on the same 74,155 violations as
-# without, so the 9,369 are a floor that the router leaves, not the stopped
-# route's wires.
+# In full run 10 the second round stopped after its second iteration with
+# 9,369 violations, and the route started again in this session ended on
+# the same 9,369, a floor that the router left; the third round cleared it
+# by routing the violation nets again.
 # The whole block's route stops after iteration 11: on run 8 iteration 12
 # was the first on stubborn tiles, which grew the router past 36 GB.
 set last_iteration [expr {$round == 1 ? 11 : 12}]
@@ -539,11 +535,6 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 5 || $message ne "DRT-1231" || $iterm eq "NULL"} {
     error $message
   }
-  foreach net $routed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   set box [[$iterm getInst] getBBox]
   set reach [expr {round(2.0 * $attempt * $dbu)}]
   set cleared {}
@@ -558,14 +549,13 @@ for {set attempt 1} {1} {incr attempt} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         lappend cleared [$net getName]
-        lappend routed_nets $net
       }
     }
   }
-  if {[llength $routed_nets] == 0} {
+  if {[llength $cleared] == 0} {
     error "$message on $pin_name, and no wire near it is left to clear"
   }
-  puts "eco round $round: $pin_name without access, [llength $cleared] nets near it and the round's [llength $routed_nets] routed again"
+  puts "eco round $round: $pin_name without access, [llength $cleared] nets near it routed again"
 }
 puts [format "eco round $round: %d router violations, detailed route %.1f min" [drt::detailed_route_num_drvs] \
   [expr {([clock seconds] - $start) / 60.0}]]

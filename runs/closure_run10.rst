@@ -289,15 +289,31 @@ areas left to check, spread over 75 of the block's 20 um tiles, 1,195 of
 them against VDD or VSS.
 
 We first read this as the stopped route's wires kept in the database, since
-the script had cleared only the wires near the pin, and the script now
-clears every net of the round before it routes again. Run 11 (below) shows
-that this was not the cause: with every net of the round cleared, the
-route after the second stop began on the same 74,155 violations. Both
+the script had cleared only the wires near the pin, and changed the script
+to clear every net of the round before it routes again. Run 11 (below)
+showed that this was not the cause: with every net of the round cleared,
+the route after the second stop began on the same 74,155 violations. That
+change is taken out again (below). Both
 routes rather ran down to one floor of 9,369 violations that the router
 does not repair. The first round's incremental attempt (above) ended
 likewise on a floor, 40,390, from its seventh iteration. The third round
 cleared the floor by routing the violation nets again; why the router
 leaves them in the second round is not known.
+
+A script that compares the first and second rounds' databases found the
+round's 421 changed cells and, with the cells within 1 um, the same 12,930
+nets that the round routed. Of the 9,369 violations, 6,330 lie between a
+net of the round and a kept net, 2,893 between nets of the round only
+(1,176 of them with a supply net as well), and 146 between kept nets only.
+So most of the floor involves a net that the router was free to route
+again. Every route that ended on a floor (the first round's incremental
+attempt, the second round in runs 10 and 11) had stopped on a pin without
+access and been started again in the same session; the third round and the
+first round's whole-block route, which did not stop, converged. The logs
+kept from earlier runs hold no route that was started again in its session
+and converged. A route started again in a new session, from the database
+and guides written before the first attempt, would test this; it has not
+been tried.
 
 Third round and sign-off
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -427,22 +443,33 @@ first round. Release 1.1 has no release run yet.
 Run 11: the ECO's fixes, from run 10's first round
 --------------------------------------------------
 
-Run 11 runs the ECO's second and third rounds, the finishing stage and
-sign-off again with the fixes above, in a build of its own that took run
-10's stages up to and including the ECO's first round. The first round was
-not run again: the fixes change only the setup margin of the third round,
-the placement of a slow net's buffer (used in the first round too; run 10's
-first round placed its 31 buffers the earlier way) and what is cleared
-after a stopped route, which the first round did not meet. Its stamp was
-written by hand for the new script.
+Run 11 runs the ECO's later rounds, the finishing stage and sign-off again
+with the fixes above, in a build of its own that took run 10's stages up
+to and including the ECO's first round. The first round was not run again:
+the fixes change the third round's setup margin and the placement of a
+slow net's buffer (which the first round also uses: run 10's first round
+placed its 31 buffers the earlier way). Its stamp was written by hand for
+the new script.
 
-The second round repaired and stopped on the same pins as in run 10, and
-after the second stop, with all 13,466 nets of the round cleared, its route
-began on the same 74,155 violations:
+The second round repaired and stopped on the same pins as in run 10. After
+the second stop, with all 13,466 nets of the round cleared, its route began
+on the same 74,155 violations and ended on the same 9,369:
 
 .. code-block:: text
 
    eco round 2: u_buffer_regs.g_buffer\[0\].counter_reg\[30\]$_SDFF_PP0_/D without access, 390 nets near it and the round's 13466 routed again
    [INFO DRT-0199]   Number of violations = 74155.
+   ...
+   eco round 2 routed: func  slow  setup  -209.0 ps  hold    37.8 ps  hold under 10 ps 0
+   Error: eco.tcl, 571 invalid command name "u_buffer_regs.g_buffer\[0\].counter_reg\[30\]$_SDFF_PP0_/D"
+
+The session then ended on that Tcl error, after the round's last report,
+and make deleted the round's database. The same two restarts in run 10,
+with the earlier script, ended without it; how the new lines raise it was
+not found, and the change to clear the round's nets is taken out again.
+The round's extraction and violation report were equal to run 10's byte
+for byte (the SPEF below its date line), so run 10's second-round database
+stands for run 11's, with its stamp written by hand, and run 11 goes on
+from the third round.
 
 Run 11 had not ended when this record was written.
