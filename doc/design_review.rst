@@ -311,8 +311,10 @@ rule's name in the model is given in parentheses.
        (``a16d03e``, working build) read hold of +38.3 ps at SS, +22.9 ps at
        TT and +14.5 ps at FF in both modes, against 2.6 ps at FF in release
        1.0; the ECO's last routed figure at FF was 14.1 ps. The same layout
-       missed setup at SS by 7.1 ps and slew on four pins
-       (runs/closure_run10.rst), so the release run is still to come.
+       missed setup at SS by 7.1 ps and slew on four pins. Full run 11 read
+       +35.3, +22.4 and +14.9 ps with setup met and slew missed on seven
+       pins by at most 8.1 ps (runs/closure_run10.rst), so the release run
+       is still to come.
    * - L2
      - A hop rule by clock order alone fails across high splits of the
        tree. At FF a hop across a split near the root loses about 16 ps to

@@ -303,3 +303,28 @@ other files in this folder.
        them), 0 beyond the stock rules (deck)
      - 12,690 cells + 5,618 SRAM (84,197 cells, 1,897 hold buffers)
      - closure_run10.rst
+   * - full run 11, run 10's first and second ECO rounds, third round with
+       20 ps of setup kept and slow-net buffers a third of the way from the
+       driver
+     - netlist of ``1488805``, release 1.0's placement
+     - GDS, views, sign-off (SIGNOFF FAIL: slew on 7 pins by at most
+       8.1 ps; setup, hold and the three goals met)
+     - +5.8 (sign-off)
+     - 0
+     - +35.3 (SS), +22.4 (TT), +14.9 (FF)
+     - 0 (global route after repair)
+     - 0 (router), 0 beyond the stock rules (deck)
+     - 12,690 cells + 5,618 SRAM (84,200 cells, 1,900 hold buffers)
+     - closure_run10.rst
+   * - experiment, ECO first round keeping the clock wires, a stopped route
+       started again in a new session
+     - route stage database of full run 10
+     - ECO first round, routed and extracted (outside ``make``)
+     - -17.1 (extracted, in a session of its own)
+     -
+     - +38.7 (SS), +12.7 (FF)
+     - 0 (incremental global route)
+     - 1 (router; the route stage's own M5 short), against 40,390 with the
+       route started again in the same session
+     -
+     - closure_run10.rst

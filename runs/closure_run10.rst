@@ -472,4 +472,83 @@ for byte (the SPEF below its date line), so run 10's second-round database
 stands for run 11's, with its stamp written by hand, and run 11 goes on
 from the third round.
 
-Run 11 had not ended when this record was written.
+The third round split 41 slow nets with the new placement, repaired setup
+to +21.2 ps at SS with 20 ps kept, changed 104 cells and, with the 5,060
+violation nets of the second round and 4,134 neighbours, routed 9,429 nets
+again to no violation in 35.3 min:
+
+.. code-block:: text
+
+   eco round 3 repaired: func  slow  setup    21.2 ps  hold    35.6 ps  hold under 10 ps 0
+   eco round 3 repaired: func  fast  setup   226.0 ps  hold    15.0 ps  hold under 10 ps 0
+   eco round 3: 0 router violations, detailed route 35.3 min
+   eco round 3 routed: func  slow  setup     5.8 ps  hold    35.3 ps  hold under 10 ps 0
+   eco round 3 routed: func  fast  setup   227.1 ps  hold    14.5 ps  hold under 10 ps 0
+
+Sign-off of run 11's layout (``make THREADS=8 signoff`` in its build,
+09:57 UTC; the build lay where the command finds no locked limits, so lock
+read not applicable):
+
+.. code-block:: text
+
+   FAIL  electrical   9 of 13 items passed, 505 s
+        fail slew/func/SS: 2 pins over; worst _139628_/B2 0.3281 ns (at most 0.32), _129685_/A2 0.328 ns (at most 0.32)
+        fail slew/func/FF: 5 pins over; worst u_aligner.lane_line[26]$_DFF_P_/SE 0.3221 ns (at most 0.32), u_aligner.lane_line[35]$_DFF_P_/SE 0.3221 ns (at most 0.32)
+   PASS  slack        36 of 36 items passed, 511 s
+   PASS  goals        6 of 6 items passed, 0 s
+   FAIL  record       20 of 22 items passed, 0 s
+   SIGNOFF FAIL harbinger_oau (not signed off): 26 passed; failed: electrical, rebuilt, record; not applicable: lock, frozen, antenna, levels, faults
+
+Setup is met (+5.8 ps at SS), hold is +35.3, +22.4 and +14.9 ps at SS, TT
+and FF, cell area 12,690.1 um2, power 46.027 mW, 84,200 cells of which
+1,900 hold buffers (498 of them only on scan inputs, 50.8 um2), wire length
+979,819 um, no router violation and no judged deck marker. The slew misses
+are small (at most 8.1 ps over 320 ps) and lie on nets that the third round
+routed again without a slew repair after that route: the ECO session's own
+report after the route listed the same seven pins. They follow, like run
+10's setup miss, from routing the second round's floor again last.
+
+Experiment: the first round keeping the clock wires, its route started again in a new session
+---------------------------------------------------------------------------------------------
+
+To test whether starting a route again in the same session makes the
+floor, an experiment ran the first round as rounds 2 and 3 run (only the
+changed signal nets and their neighbours routed again, every clock wire
+kept), from the route stage's database, with the slow-net split of
+``bd69b7e``, at 6 threads, outside ``make`` (scripts in the experiment's
+own folder, not committed). The repair session wrote its database after
+the incremental global route and stopped; each route then ran in a session
+of its own, from that database, with the signal nets within 2 um of every
+pin that had stopped a route before taken off.
+
+.. code-block:: text
+
+   eco round 1 repaired: func  slow  setup     2.1 ps  hold    38.2 ps  hold under 10 ps 0
+   eco round 1 repaired: func  fast  setup   224.0 ps  hold    15.0 ps  hold under 10 ps 0
+   eco round 1: 29193 nets routed again
+   attempt 1: [ERROR DRT-1231] Pin u_descriptors.slot_prim\[761\]$_SDFFE_PP0P_/SE does not have access point
+   attempt 2 (new session, 161 nets near that pin also cleared):
+     violations by iteration 76323 11327 8365 423 35 7 7 1 1 1 1 1
+     btest: 1 router violations
+
+The route in a new session converged to one violation, the M5 short of
+``net11528`` against VSS below the SRAM strip that the route stage itself
+left, in 47.1 min at a peak of 14.7 GB. The same first round with the
+route started again in the session that stopped (the incremental attempt above) ended on
+40,390. So the floor comes from starting the route again in the session
+that stopped, and the first round can keep the clock wires once a stopped
+route is started again in a new session. The flow does not yet do that.
+
+Extracted in a session of its own, the experiment's routed database timed:
+
+.. code-block:: text
+
+   btest routed: func  slow  setup   -17.1 ps  hold    38.7 ps  hold under 10 ps 0
+   btest routed: func  fast  setup   217.4 ps  hold    12.7 ps  hold under 10 ps 0
+   btest routed: shift fast  setup   428.7 ps  hold    13.8 ps  hold under 10 ps 0
+
+against -273.2 ps and -12.5 ps when the first round routes the whole block
+again: with the clock wires kept, hold at FF stayed above 10 ps through the
+route (15.0 ps as repaired), and setup moved by 19 ps rather than 275. The
+later rounds would repair the -17.1 ps from this database; that was not
+run.

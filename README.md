@@ -85,7 +85,26 @@ cleared them by routing 8,554 nets again, which took setup from +10.3 to
 loads, so that a net with one far load, the port `ab_data[225]`, kept its
 101 um of wire. The third round's setup repair now keeps 20 ps, and the
 split buffer goes a third of the way from the driver (`flow/eco.tcl`).
-These fixes have not yet been through sign-off.
+Full run 11 ran the third round, finishing and sign-off again with these
+two fixes, from run 10's first and second rounds: setup met (+5.8 ps at
+SS), hold +35.3, +22.4 and +14.9 ps, cell area 12,690.1 um2, power
+46.027 mW, and slew over the limit on seven pins by at most 8.1 ps, on nets
+that the third round routed again after its repairs:
+
+    FAIL  electrical   9 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF FAIL harbinger_oau (not signed off): 26 passed; failed: electrical, rebuilt, record; not applicable: lock, frozen, antenna, levels, faults
+
+An experiment then found where the floor comes from: every route that
+ended on one had stopped on a pin without access and been started again in
+the same OpenROAD session. The ECO's first round with the clock wires kept,
+its route started again in a new session from the database written before
+the route, converged to one violation (the route stage's own M5 short),
+against 40,390 in the same session, and kept hold at FF at +12.7 ps through
+the route (whole-block route: -12.5 ps), with setup at -17.1 ps at SS
+(whole-block route: -273.2 ps). The flow does not yet start a stopped
+route in a new session, nor keep the clock wires in the first round.
 The release run from a clean checkout (`make signoff`, then `--record` and
 `--release`) has not been made, and the views in views/ are those of
 release 1.0's layout; the constraints for a top with the models only
@@ -159,7 +178,9 @@ Open in release 1.0 (none of these is a sign-off miss of that release):
 - the ECO's first round routes the clock nets again too, which moved hold by
   up to 27 ps in run 9. Release 1.1's flow keeps the clock wires in the
   second and third rounds only: routing only the first round's changed
-  nets around the kept wires left 40,390 router violations in full run 10
+  nets around the kept wires left 40,390 router violations in full run 10,
+  because the route, stopped on a pin without access, was started again in
+  the same session; started in a new session it converged
   (runs/closure_run10.rst);
 - the ECO's later rounds route again the signal nets of every cell within
   1 um of a changed one, because the router stopped on a kept pin beside a
@@ -169,11 +190,13 @@ Open in release 1.0 (none of these is a sign-off miss of that release):
   that keeps the technology as specified avoids it;
 - mutants 14 and 95 are proved only in part (runs/mutants.rst).
 
-Open for release 1.1: a layout of the fixed ECO that passes sign-off
-(setup at SS and slew missed in full run 10), keeping the clock wires in the
-ECO's first round, the views, worst paths and pictures from the release
-layout, the before-and-after table from the release run, and the release
-run from a clean checkout.
+Open for release 1.1: a stopped ECO route started again in a new session
+(the cause of the floor of violations, runs/closure_run10.rst), the first
+round keeping the clock wires with it, a layout that passes sign-off (full
+run 11 misses slew on seven pins by at most 8.1 ps), the views, worst paths
+and pictures from the release layout, the before-and-after table from the
+release run, the integration notes and specification for the release, and
+the release run from a clean checkout.
 
 ## Using the repository
 
