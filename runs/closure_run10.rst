@@ -507,6 +507,9 @@ are small (at most 8.1 ps over 320 ps) and lie on nets that the third round
 routed again without a slew repair after that route: the ECO session's own
 report after the route listed the same seven pins. They follow, like run
 10's setup miss, from routing the second round's floor again last.
+The project's own checks on run 11's layout passed (``checks: PASS (11
+checks)``, the scan shift of all eight chains and the reset check among
+them), and ``make signoff`` ended ``make signoff: FAIL: signoff``.
 
 Experiment: the first round keeping the clock wires, its route started again in a new session
 ---------------------------------------------------------------------------------------------
