@@ -1,4 +1,5 @@
-# ECO on the routed database, one round a session: repair, legalize the changed cells, route their nets again
+# ECO on the routed database, one round a session: repair, legalize the changed
+# cells and route their nets again globally; flow/eco_route.tcl routes them in detail
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(ECO_DIR)
@@ -48,27 +49,7 @@ foreach corner {slow fast} {
 }
 set_propagated_clock [all_clocks]
 
-# Worst slack of each corner and mode, and the hold endpoints under 10 ps
-# The shift line is timed at the functional period, since only scan_en
-# changes here, so its setup figure is stricter than the mode's own. A
-# search frees the paths of the one before, so each slack is read at once.
-proc report_modes {stage} {
-  foreach {mode scan} {func 0 shift 1} {
-    set_case_analysis $scan [get_ports scan_en]
-    foreach corner {slow fast} {
-      set line [format "%s: %-5s %-4s" $stage $mode $corner]
-      foreach {check delay} {setup max hold min} {
-        set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
-        append line [format "  %s %7.1f ps" $check [get_property $path slack]]
-      }
-      set short [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
-        -endpoint_path_count 1 -slack_max 10]
-      append line [format "  hold under 10 ps %d" [llength $short]]
-      puts $line
-    }
-  }
-  set_case_analysis 0 [get_ports scan_en]
-}
+source [file dirname [info script]]/eco_report.tcl
 report_modes "eco round $round before"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -84,9 +65,7 @@ est::set_parasitics_src placement
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M6 0.25
-if {$round > 1} {
-  global_route -start_incremental
-}
+global_route -start_incremental
 
 # Cells before the repairs
 remove_fillers
@@ -404,179 +383,96 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # Global route
-# The first round routes the whole block again, clock nets included. Its
-# 1,468 changed cells in full run 10 brought 29,288 nets to route again
-# with their neighbours, and routed around the kept wires they left 40,390
-# router violations (10,000 shorts) after 12 iterations, with setup at
-# -108.4 ps.
-if {$round == 1} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "eco round 1: $destroyed wires removed"
-  global_route -congestion_iterations 30 -congestion_report_file $results/$to.congestion.rpt -allow_congestion
-} else {
-  # Signal nets that reach a new or resized cell
-  # The second and third rounds keep every clock wire, so that no register's
-  # clock arrival moves: when the first round routed the whole block again in
-  # release 1.0, hold at FF went from +10.0 to -17.1 ps on 152 endpoints.
-  set changed_nets [dict create]
-  foreach inst $changed_insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set changed_nets [$net getName] $net
-      }
-    }
-  }
+# Every round routes again only the signal nets of its new and resized
+# cells, of the cells within 1 um of them and of the route before's
+# violations, and keeps every clock wire, so that no register's clock
+# arrival moves. Routing the whole block again in the first round took
+# setup at SS to -273.2 ps and hold at FF to -12.5 ps in full run 10; kept,
+# the clock wires held hold at FF at +12.7 ps (experiment of full run 10).
 
-  # Signal nets of the cells beside them
-  # A new or moved cell can take the access point of a kept net's pin next to
-  # it, and the router then stops with DRT-1231 on that pin: on full run 9 it
-  # named the SE pin of u_descriptors.group[5].received_q[19]. Every signal
-  # net of a cell within 1 um of a changed one is routed again too.
-  set tile [expr {round(5.0 * $dbu)}]
-  set reach [expr {round(1.0 * $dbu)}]
-  set tiles [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend tiles "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" $inst
+# Signal nets that reach a new or resized cell
+set changed_nets [dict create]
+foreach inst $changed_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set changed_nets [$net getName] $net
+    }
   }
-  set neighbours 0
-  foreach inst $changed_insts {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set y0 [expr {[$box yMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    set y1 [expr {[$box yMax] + $reach}]
-    for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
-      for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
-        if {![dict exists $tiles "$tx $ty"]} {
+}
+
+# Signal nets of the cells beside them
+# A new or moved cell can take the access point of a kept net's pin next to
+# it, and the router then stops with DRT-1231 on that pin: on full run 9 it
+# named the SE pin of u_descriptors.group[5].received_q[19]. Every signal
+# net of a cell within 1 um of a changed one is routed again too.
+set tile [expr {round(5.0 * $dbu)}]
+set reach [expr {round(1.0 * $dbu)}]
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend tiles "[expr {[$box xMin] / $tile}] [expr {[$box yMin] / $tile}]" $inst
+}
+set neighbours 0
+foreach inst $changed_insts {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set tx [expr {$x0 / $tile - 1}]} {$tx <= $x1 / $tile} {incr tx} {
+    for {set ty [expr {$y0 / $tile - 1}]} {$ty <= $y1 / $tile} {incr ty} {
+      if {![dict exists $tiles "$tx $ty"]} {
+        continue
+      }
+      foreach other [dict get $tiles "$tx $ty"] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
           continue
         }
-        foreach other [dict get $tiles "$tx $ty"] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
-              dict set changed_nets [$net getName] $net
-              incr neighbours
-            }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
+            dict set changed_nets [$net getName] $net
+            incr neighbours
           }
         }
       }
     }
   }
-  puts "eco round $round: $neighbours nets of neighbouring cells routed again"
-
-  # Nets of the violations that the route before left
-  # The route stage can stop with a few: full run 10 left one M5 short of
-  # net11528 against VSS below the SRAM strip. Their signal nets are routed
-  # again with the changed ones.
-  set drc_report [expr {$round == 1 ? "[file rootname $from_db].drc.rpt" : "$results/$from.drc.rpt"}]
-  set drc_file [open $drc_report]
-  set drc_nets 0
-  foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
-      dict set changed_nets [$net getName] $net
-      incr drc_nets
-    }
-  }
-  close $drc_file
-  puts "eco round $round: $drc_nets nets of router violations in $drc_report routed again"
-  dict for {name net} $changed_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco round $round: [dict size $changed_nets] nets routed again"
-  global_route -end_incremental -congestion_report_file $results/$to.congestion.rpt
 }
+puts "eco round $round: $neighbours nets of neighbouring cells routed again"
 
-# Detailed route of the changed nets
-# Should the router still stop on a pin without access, the error names the
-# pin only in the router's messages, so they are copied into a string. The
-# signal nets of every cell within 2 um of the pin's cell (4 um on a second
-# attempt, and so on) then lose their wires, and the route starts again. In
-# full run 9 it stopped so on u_aligner.shift_addr[9]/SE, a pin of a kept
-# net, and in full run 10 on the SE pin of u_descriptors.slot_prim[761],
-# whose net was already being routed again. The log file is written too
-# late to be read for the pin.
-# In full run 10 the second round stopped after its second iteration with
-# 9,369 violations, and the route started again in this session ended on
-# the same 9,369, a floor that the router left; the third round cleared it
-# by routing the violation nets again.
-# The whole block's route stops after iteration 11: on run 8 iteration 12
-# was the first on stubborn tiles, which grew the router past 36 GB.
-set last_iteration [expr {$round == 1 ? 11 : 12}]
-set start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $results/$to.drc.rpt -droute_end_iter $last_iteration -verbose 1} message]
-  set messages [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Nets of the violations that the route before left
+# The route stage can stop with a few: full run 10 left one M5 short of
+# net11528 against VSS below the SRAM strip. Their signal nets are routed
+# again with the changed ones.
+set drc_report [expr {$round == 1 ? "[file rootname $from_db].drc.rpt" : "$results/$from.drc.rpt"}]
+set drc_file [open $drc_report]
+set drc_nets 0
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_file]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ ""} $name]]
   }
-  set pins [regexp -all -inline {DRT-1231\]? Pin (\S+) does not have access point} $messages]
-  # The messages escape the brackets as the database's names do.
-  set pin_name [lindex $pins end]
-  set iterm [expr {$pin_name eq "" ? "NULL" : [$block findITerm $pin_name]}]
-  if {$attempt > 5 || $message ne "DRT-1231" || $iterm eq "NULL"} {
-    error $message
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $changed_nets [$net getName]]} {
+    dict set changed_nets [$net getName] $net
+    incr drc_nets
   }
-  set box [[$iterm getInst] getBBox]
-  set reach [expr {round(2.0 * $attempt * $dbu)}]
-  set cleared {}
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    foreach other_iterm [$other getITerms] {
-      set net [$other_iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend cleared [$net getName]
-      }
-    }
-  }
-  if {[llength $cleared] == 0} {
-    error "$message on $pin_name, and no wire near it is left to clear"
-  }
-  puts "eco round $round: $pin_name without access, [llength $cleared] nets near it routed again"
 }
-puts [format "eco round $round: %d router violations, detailed route %.1f min" [drt::detailed_route_num_drvs] \
-  [expr {([clock seconds] - $start) / 60.0}]]
-
-# Fill, as in the route stage
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
-                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement -verbose
-global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
-write_db $results/$to.odb
-
-# Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/$to.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/$to.spef
+close $drc_file
+puts "eco round $round: $drc_nets nets of router violations in $drc_report routed again"
+dict for {name net} $changed_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
-report_modes "eco round $round routed"
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+puts "eco round $round: [dict size $changed_nets] nets routed again"
+global_route -end_incremental -congestion_report_file $results/$to.congestion.rpt
+
+# The route runs in sessions of its own (flow/eco_route.tcl): a route that
+# stopped on a pin without access and was started again in the session that
+# stopped ran down to a floor of violations (9,369 in full run 10's second
+# round, 40,390 in its first round's incremental attempt), while the same
+# route started in a new session converged to one.
+write_db $results/$to.unrouted.odb

@@ -1,0 +1,23 @@
+# ECO: slack of each mode and corner, shared by the repair and route sessions
+
+# Worst slack of each corner and mode, and the hold endpoints under 10 ps
+# The shift line is timed at the functional period, since only scan_en
+# changes here, so its setup figure is stricter than the mode's own. A
+# search frees the paths of the one before, so each slack is read at once.
+proc report_modes {stage} {
+  foreach {mode scan} {func 0 shift 1} {
+    set_case_analysis $scan [get_ports scan_en]
+    foreach corner {slow fast} {
+      set line [format "%s: %-5s %-4s" $stage $mode $corner]
+      foreach {check delay} {setup max hold min} {
+        set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+        append line [format "  %s %7.1f ps" $check [get_property $path slack]]
+      }
+      set short [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 10]
+      append line [format "  hold under 10 ps %d" [llength $short]]
+      puts $line
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
