@@ -353,6 +353,58 @@ if {$round == 2} {
 # nothing after the last hold repair takes hold back, and may take setup
 # down to 10 ps.
 if {$round == 3} {
+  # Nets shorted to a supply
+  # A net that is routed again in detail keeps its global route, and a
+  # short against the grid can stay for good that way. In full run 12 the
+  # route stage took net11528 up M5 into bank 0, slice 0, through the VSS
+  # bar of its supply vias, and every ECO route kept that short. The last
+  # round puts a buffer at the loads of each such net, so that the global
+  # router routes the net anew.
+  set drc_file [open $results/$from.drc.rpt]
+  set shorted [dict create]
+  foreach {match sources} [regexp -all -inline {violation type: Short\s+srcs: ([^\n]*)} [read $drc_file]] {
+    set supply 0
+    set signal {}
+    foreach {source name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] in {POWER GROUND}} {
+        set supply 1
+      } elseif {[$net getSigType] eq "SIGNAL"} {
+        lappend signal $net
+      }
+    }
+    if {$supply} {
+      foreach net $signal {
+        dict set shorted [$net getName] $net
+      }
+    }
+  }
+  close $drc_file
+  dict for {name net} $shorted {
+    set pins {}
+    set load_x 0
+    set load_y 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr load_x $x
+        incr load_y $y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set count [llength $pins]
+    insert_buffer -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_R \
+      -location [list [expr {$load_x / double($count) / $dbu}] [expr {$load_y / double($count) / $dbu}]] \
+      -buffer_name eco_short -net_name eco_short_net
+    puts "eco: $name, shorted to a supply, given a buffer at its $count loads"
+  }
+
   unset_case_analysis [get_ports scan_en]
   split_slow_nets
   set_case_analysis 0 [get_ports scan_en]
