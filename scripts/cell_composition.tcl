@@ -154,7 +154,7 @@ set kinds {
   clock_other   {other cells on the clock network}
   hold          {hold buffers (hold*, eco_hold*)}
   repair_place  {repair buffers, placement (place*)}
-  repair_design {repair buffers, slew and load (wire*, load_slew*, eco_slew*)}
+  repair_design {repair buffers, slew, load, routing (wire*, load*, eco_slew*, eco_short*)}
   repair_setup  {repair cells, setup (rebuffer*, split*, clone*)}
   port          {port buffers (input*, output*)}
   scan_tail     {scan chain tails (scan_tail_*)}
@@ -194,7 +194,7 @@ proc classify {master name on_clock in_synthesis} {
   switch -regexp -- $name {
     {^(eco_)?hold\d} { return hold }
     {^place\d} { return repair_place }
-    {^(wire|load_slew|load|eco_slew)\d} { return repair_design }
+    {^(wire|load_slew|load|eco_slew|eco_short)\d} { return repair_design }
     {^(rebuffer|split|clone)\d*$} { return repair_setup }
     {^(input|output)\d} { return port }
     {^scan_tail_\d} { return scan_tail }
@@ -334,8 +334,8 @@ foreach unit [concat $units top] {
 puts $report [rule $widths]
 
 puts $report "\nSynthesized netlist against the final database\n"
-set widths {50 9 10 9 10}
-set format "%-50s  %9s  %10s  %9s  %10s"
+set widths {74 9 10 9 10}
+set format "%-74s  %9s  %10s  %9s  %10s"
 puts $report [rule $widths]
 puts $report [format $format "Kind" "Synthesis" "Area um2" "Final" "Area um2"]
 puts $report [rule $widths]
