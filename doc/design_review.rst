@@ -303,18 +303,15 @@ rule's name in the model is given in parentheses.
        read 2.6 ps, which sign-off read too, so sign-off could never read
        the 10 ps that a top needs.
      - serious
-     - Every hold repair of the ECO aims at 15 ps. The second and third
-       rounds keep the clock wires, and the third repairs setup first and
-       hold last, with the hold cells held during setup repair.
-     - Hold at SS, TT and FF in both modes at sign-off of full run 10
-     - Hold met, layout not yet signed off. Sign-off of full run 10
-       (``a16d03e``, working build) read hold of +38.3 ps at SS, +22.9 ps at
-       TT and +14.5 ps at FF in both modes, against 2.6 ps at FF in release
-       1.0; the ECO's last routed figure at FF was 14.1 ps. The same layout
-       missed setup at SS by 7.1 ps and slew on four pins. Full run 11 read
-       +35.3, +22.4 and +14.9 ps with setup met and slew missed on seven
-       pins by at most 8.1 ps (runs/closure_run10.rst), so the release run
-       is still to come.
+     - Every hold repair of the ECO aims at 15 ps. Every round keeps the
+       clock wires, and the third repairs setup first and hold last, with
+       the hold cells held during setup repair.
+     - Hold at SS, TT and FF in both modes at sign-off of full run 13
+     - Hold met, release run not yet made. Sign-off of full run 13
+       (``46efa04``, working build) read hold of +38.7 ps at SS, +22.9 ps at
+       TT and +14.3 ps at FF in both modes, against 2.6 ps at FF in release
+       1.0, with setup at SS +16.4 ps. The ECO's last routed figure at FF
+       was 14.3 ps (runs/closure_run12.rst).
    * - L2
      - A hop rule by clock order alone fails across high splits of the
        tree. At FF a hop across a split near the root loses about 16 ps to
@@ -327,13 +324,14 @@ rule's name in the model is given in parentheses.
        a split of six levels or more. The order is judged on the route
        stage's extraction.
      - ``make scan-hops``, ``make cells`` (hold buffers that end only on
-       scan inputs) and the hold figures of full run 10
-     - Pass on full run 10 (``a16d03e``, working build), layout not yet
-       signed off: 495 hold buffers (50.5 um2) end only on scan inputs,
-       against 6,665 in release 1.0, and hold at FF is +14.5 ps at sign-off.
+       scan inputs) and the hold figures of full run 13
+     - Pass on full run 13 (``46efa04``, working build), release run not
+       yet made: 452 hold buffers (46.1 um2) end only on scan inputs,
+       against 6,665 in release 1.0, and hold at FF is +14.3 ps at sign-off.
        Of the 15,000 hops none is under 10 ps at FF on the final layout
        (``make scan-hops``; release 1.0: 232), and 48 were at the tree stage
-       before repair (placement parasitics; release 1.0: 5,828).
+       before repair (placement parasitics, full run 10; release 1.0:
+       5,828).
    * - L3
      - Stitching again after placement meets the port buffers. The first
        stitch runs before they are added, so stitching again with the same
@@ -345,8 +343,8 @@ rule's name in the model is given in parentheses.
        chain's tail cell in front of the ``scan_out`` buffer.
      - Sign-off's port buffer check, the scan shift simulation of every
        chain on the final netlist and the floorplan check's chain walk, on
-       full run 10
-     - Pass on full run 10 (``a16d03e``, working build): sign-off's port
+       full run 13
+     - Pass on full run 13 (``46efa04``, working build): sign-off's port
        buffer check passed (no port meets logic without a buffer), the scan
        shift simulation passed on all eight chains of the final netlist
        (2,106 or 2,107 flops on ``core_clk``, 264 on ``ring_clk``), and so did

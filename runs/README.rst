@@ -328,3 +328,27 @@ other files in this folder.
        route started again in the same session
      -
      - closure_run10.rst
+   * - full run 12, ECO rounds keeping every clock wire, detailed routes in
+       sessions of their own (``e89e4e4``)
+     - netlist of ``1488805``, release 1.0's placement
+     - ECO third round, routed and extracted; not finished (one short kept)
+     - +18.3 (ECO, extracted)
+     -
+     - +38.7 (SS), +14.6 (FF), ECO
+     - 0 (incremental global route)
+     - 1 (router; the route stage's M5 short of ``net11528`` against VSS,
+       kept by every route)
+     -
+     - closure_run12.rst
+   * - full run 13, run 12's first and second ECO rounds, third round with
+       nets shorted to a supply routed globally anew (``46efa04``)
+     - netlist of ``1488805``, release 1.0's placement
+     - GDS, views, sign-off (SIGNOFF PASS with the views and record written
+       from it; release run not made)
+     - +16.4 (sign-off)
+     - 0
+     - +38.7 (SS), +22.9 (TT), +14.3 (FF)
+     - 0 (incremental global route)
+     - 0 (router), 0 beyond the stock rules (deck)
+     - 12,648 cells + 5,618 SRAM (83,859 cells, 1,652 hold buffers)
+     - closure_run12.rst

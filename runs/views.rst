@@ -147,4 +147,6 @@ read by OpenROAD only, not by a top's router. The generator figures before the f
 taken at SS only. The release run of release 1.0 later built the views
 with ``make signoff`` in a clean checkout: they equal the committed files
 (sign-off rebuilt 10 of 10), and ``make check-views`` passed at SS, TT and
-FF with every port slack within 0.01 ps of the block's.
+FF with every port slack within 0.01 ps of the block's. The committed
+views now come from full run 13's layout, whose ``make check-views`` passed
+at SS, TT and FF.

@@ -38,7 +38,7 @@ commit.
 Release 1.1 takes hold at every corner to 10 ps, so that a shader-engine
 top, which reads hold 4 to 6 ps worse than the block alone, still meets it,
 and recovers the area and power that the scan hops' hold buffers took in
-release 1.0. The flow for it changes from the clock tree on; the RTL and
+release 1.0. The flow for it changes from the clock tree on. The RTL and
 the outline are those of release 1.0:
 
 - the scan chains are stitched again once the tree is built, in the order
@@ -47,69 +47,47 @@ the outline are those of release 1.0:
 - each SRAM's clock buffer hangs two levels above the nearest leaf buffer,
   so that the SRAM is clocked before the registers that write it;
 - the ECO aims every hold repair at 15 ps, holds the hold cells while it
-  repairs setup, and repairs hold last; one script serves its three rounds,
-  and the second and third route again only the signal nets they change and
-  keep every clock wire (the first still routes the whole block again, see
-  below);
+  repairs setup, and repairs hold last. Its three rounds keep every clock
+  wire and route again only the signal nets that they change, with their
+  neighbours. The detailed routes run in OpenROAD sessions of their own,
+  and a route stopped on a pin without access starts again in a new one.
+  The third round gives a net that the route before left shorted against
+  a supply a buffer at its loads, so that it is routed globally anew;
 - the hand-off views add, for each mode and corner, constraints that a top
   with the timing models only can read;
 - signoff/harbinger_oau.toml holds the release's three goals: hold of at
   least 10 ps, cell area of at most 12,800 um2 and power at the workload of
   at most 46.03 mW.
 
-Full run 10 ran this flow in the working build to sign-off, with the ECO
-again from its first round at commit `a16d03e` (runs/closure_run10.rst).
-Sign-off of its layout met the three goals of release 1.1 and missed two
-limits:
+Full run 13 is the layout of this flow at commit `46efa04`, built with
+`make THREADS=8 signoff` in the working build: full run 12 (commit
+`e89e4e4`) ran the ECO's three rounds from the route stage, and run 13 ran
+the third round again with the fix for the one short that run 12's routes
+had kept (runs/closure_run12.rst). Its sign-off passed every check but the
+two that compare with the committed views and record. The views in views/
+and runs/signoff.csv were then written from run 13's layout
+(`make views-update`, `signoff run --record`), and sign-off of the same
+layout with them ended
 
-    PASS  goals        6 of 6 items passed
-    FAIL  electrical   slew/func/SS: 4 pins over; worst eco_slew13898/A 0.6111 ns (at most 0.32)
-    FAIL  slack        setup/func/SS: -0.007127 ns; 5 of 31000 endpoints miss
-    SIGNOFF FAIL harbinger_oau (not signed off): 26 passed; failed: slack, electrical, rebuilt, record
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      16 of 16 items passed, 3 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults
 
-| Figure (sign-off) | Release 1.0 | Full run 10 |
+| Figure (sign-off) | Release 1.0 | Full run 13 |
 |---|---|---|
-| Hold at SS, TT, FF (both modes alike) | +18.1, +11.6, +2.6 ps | +38.3, +22.9, +14.5 ps |
-| Setup at SS, func | +2.8 ps | -7.1 ps (5 endpoints) |
-| Cell area (goal <= 12,800 um2) | 13,235.5 um2 | 12,689.8 um2 |
-| Power at the workload (goal <= 46.03 mW) | 46.026 mW | 46.027 mW |
-| Cells; hold buffers; hold buffers only on scan inputs (`make cells`) | 89,791; 7,719; 6,665 | 84,197; 1,897; 495 |
-| Wire length | 941,646 um | 981,210 um |
+| Setup at SS, func | +2.8 ps | +16.4 ps |
+| Hold at SS, TT, FF (both modes alike; goal at least 10 ps) | +18.1, +11.6, +2.6 ps | +38.7, +22.9, +14.3 ps |
+| Cell area (goal at most 12,800 um2) | 13,235.5 um2 | 12,647.7 um2 |
+| Power at the workload (goal at most 46.03 mW) | 46.026 mW | 45.987 mW |
+| Cells; hold buffers; hold buffers only on scan inputs (`make cells`) | 89,791; 7,719; 6,665 | 83,859; 1,652; 452 |
+| Wire length | 941,646 um | 979,125 um |
+| Router violations, pins over the slew limit | 0, 0 | 0, 0 |
 
-(`rebuilt` and `record` compare with the committed views and
-runs/signoff.csv, which hold release 1.0's layout.) Both misses come from
-the ECO. Its second round's route ran down to a floor of 9,369 violations
-that the router did not repair (the cause is not known); the third round
-cleared them by routing 8,554 nets again, which took setup from +10.3 to
--7.1 ps. And the slow-net split put a buffer at the centre of the slow
-loads, so that a net with one far load, the port `ab_data[225]`, kept its
-101 um of wire. The third round's setup repair now keeps 20 ps, and the
-split buffer goes a third of the way from the driver (`flow/eco.tcl`).
-Full run 11 ran the third round, finishing and sign-off again with these
-two fixes, from run 10's first and second rounds: setup met (+5.8 ps at
-SS), hold +35.3, +22.4 and +14.9 ps, cell area 12,690.1 um2, power
-46.027 mW, and slew over the limit on seven pins by at most 8.1 ps, on nets
-that the third round routed again after its repairs:
-
-    FAIL  electrical   9 of 13 items passed
-    PASS  slack        36 of 36 items passed
-    PASS  goals        6 of 6 items passed
-    SIGNOFF FAIL harbinger_oau (not signed off): 26 passed; failed: electrical, rebuilt, record; not applicable: lock, frozen, antenna, levels, faults
-
-An experiment then found where the floor comes from: every route that
-ended on one had stopped on a pin without access and been started again in
-the same OpenROAD session. The ECO's first round with the clock wires kept,
-its route started again in a new session from the database written before
-the route, converged to one violation (the route stage's own M5 short),
-against 40,390 in the same session, and kept hold at FF at +12.7 ps through
-the route (whole-block route: -12.5 ps), with setup at -17.1 ps at SS
-(whole-block route: -273.2 ps). The flow does not yet start a stopped
-route in a new session, nor keep the clock wires in the first round.
-The release run from a clean checkout (`make signoff`, then `--record` and
-`--release`) has not been made, and the views in views/ are those of
-release 1.0's layout; the constraints for a top with the models only
-(`views/*.top.sdc`) were written from that layout by this flow's
-`make views`, which built the other ten views equal to the committed ones.
+These figures are not yet those of a release. The release run
+(`make signoff` from a clean checkout, then `--record` and `--release`)
+has not been made at this flow.
 
 ## RTL freeze
 
@@ -176,12 +154,9 @@ Open in release 1.0 (none of these is a sign-off miss of that release):
 - scan hops: most hold buffers (6,665 of 7,719) serve only scan inputs fed
   straight from the previous flop (release 1.1's chains in tree order);
 - the ECO's first round routes the clock nets again too, which moved hold by
-  up to 27 ps in run 9. Release 1.1's flow keeps the clock wires in the
-  second and third rounds only: routing only the first round's changed
-  nets around the kept wires left 40,390 router violations in full run 10,
-  because the route, stopped on a pin without access, was started again in
-  the same session; started in a new session it converged
-  (runs/closure_run10.rst);
+  up to 27 ps in run 9. Release 1.1's flow keeps the clock wires in every
+  round (full run 12: hold at FF +12.7 ps after the first round's route,
+  against -12.5 ps with the whole block routed again);
 - the ECO's later rounds route again the signal nets of every cell within
   1 um of a changed one, because the router stopped on a kept pin beside a
   new cell (DRT-1231);
@@ -190,13 +165,27 @@ Open in release 1.0 (none of these is a sign-off miss of that release):
   that keeps the technology as specified avoids it;
 - mutants 14 and 95 are proved only in part (runs/mutants.rst).
 
-Open for release 1.1: a stopped ECO route started again in a new session
-(the cause of the floor of violations, runs/closure_run10.rst), the first
-round keeping the clock wires with it, a layout that passes sign-off (full
-run 11 misses slew on seven pins by at most 8.1 ps), the views, worst paths
-and pictures from the release layout, the before-and-after table from the
-release run, the integration notes and specification for the release, and
-the release run from a clean checkout.
+Open for release 1.1: the release run from a clean checkout of the release
+commit (`make signoff`, then `--record` and `--release`), and from it the
+before-and-after table, the worst paths of each corner and mode, the
+pictures, the integration notes and specification, and the release notes.
+Weaknesses of the flow found in runs 12 and 13, none of them a sign-off
+miss:
+- a stopped detailed route names only the first pin without access that
+  its router met, so the second round of run 12 took five sessions, four of
+  them stopped after 6 to 12 minutes each;
+- the route stage's global router counts the M5 tracks over the SRAMs,
+  where the grid's via bars leave no crossing, so the route stage still
+  leaves the short of `net11528`, and only the ECO's third round removes
+  it;
+- the ECO's incremental global route sees only the nets that it routes: in
+  a scratch session it reported a demand of 183 on the whole grid after
+  routing two nets, so the changed nets are routed without the congestion
+  of the kept ones;
+- the ECO took 3 h 11 min at 8 threads (81, 79 and 31 minutes for its
+  rounds in runs 12 and 13, beside a second 8-thread run for the first two),
+  so `make signoff` from a clean checkout is expected to take about six
+  and a half hours (release 1.0: 3 h 58 min).
 
 ## Using the repository
 
@@ -220,7 +209,7 @@ into `build/`.
 | `make ir-floorplan`, `make strap-share`, `make grid-drc` | static drop at the floorplan, grid share of the M6 and M7 tracks, the sign-off deck on the grid alone |
 | `make pad-sources` | copies the floorplan's pad feed points into the sign-off configuration |
 | `make cts global-route route finish` | clock tree, global and detailed routing, final database, netlist, SPEF and GDS |
-| `make eco` | the ECO on the routed database in three rounds: slew, hold and setup repair with a new route of the block; what that route left, with only the changed signal nets and their neighbours routed again and the clock wires kept; routed nets still over the slew limit, setup with 20 ps kept, and hold last, routed the same way (part of `make signoff`) |
+| `make eco` | the ECO on the routed database in three rounds: slew, hold and setup repair; what the route before left; routed nets still over the slew limit, nets shorted against a supply, setup with 20 ps kept, and hold last. Every round keeps the clock wires, routes again only the signal nets it changes and their neighbours, and routes in detail in sessions of its own (part of `make signoff`) |
 | `make views`, `make views-update` | abstract LEF, Liberty for SS, TT and FF, netlists, SPEF, SDC for each mode; the committed copies in views/ |
 | `make checks`, `make checks-bad-inputs` | the project's own checks on the final layout, and each check on its bad input |
 | `make clock-report`, `make cells`, `make pictures` | clock tree figures at each corner and mode, cell composition, the pictures in runs/ |
