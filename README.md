@@ -63,7 +63,9 @@ Full run 13 is the layout of this flow at commit `46efa04`, built with
 `make THREADS=8 signoff` in the working build: full run 12 (commit
 `e89e4e4`) ran the ECO's three rounds from the route stage, and run 13 ran
 the third round again with the fix for the one short that run 12's routes
-had kept (runs/closure_run12.rst). Its sign-off passed every check but the
+had kept (runs/closure_run12.rst). Run 13's first two rounds are therefore
+run 12's, whose code path the fix leaves as it was, and their stage stamps
+were set by hand. Its sign-off passed every check but the
 two that compare with the committed views and record. The views in views/
 and runs/signoff.csv were then written from run 13's layout
 (`make views-update`, `signoff run --record`), and sign-off of the same
