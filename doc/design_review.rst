@@ -15,7 +15,8 @@ runs passed there, and both models finished without an error
 1,036,157 states in 115 s). Results marked release run come from the
 release run of the same commit (``make signoff`` from a clean checkout,
 runs/release_1_0.rst): its sign-off, its floorplan analysis and the
-project's own checks.
+project's own checks. Rows L1 to L3 cite the release run of release 1.1
+(commit ``771b55f``, runs/release_1_1.rst) in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -306,12 +307,13 @@ rule's name in the model is given in parentheses.
      - Every hold repair of the ECO aims at 15 ps. Every round keeps the
        clock wires, and the third repairs setup first and hold last, with
        the hold cells held during setup repair.
-     - Hold at SS, TT and FF in both modes at sign-off of full run 13
-     - Hold met, release run not yet made. Sign-off of full run 13
-       (``46efa04``, working build) read hold of +38.7 ps at SS, +22.9 ps at
-       TT and +14.3 ps at FF in both modes, against 2.6 ps at FF in release
-       1.0, with setup at SS +16.4 ps. The ECO's last routed figure at FF
-       was 14.3 ps (runs/closure_run12.rst).
+     - Hold at SS, TT and FF in both modes, and the goal ``hold_slack_ns``
+       of at least 10 ps, at sign-off of the release run
+     - Pass. The release run's sign-off read hold of +38.7 ps at SS,
+       +22.9 ps at TT and +14.3 ps at FF in both modes, against 2.6 ps at FF
+       in release 1.0, with setup at SS +16.4 ps, and the goal passed. The
+       ECO's last routed figure at FF was 14.3 ps in the session too
+       (full run 13, runs/closure_run12.rst).
    * - L2
      - A hop rule by clock order alone fails across high splits of the
        tree. At FF a hop across a split near the root loses about 16 ps to
@@ -324,14 +326,13 @@ rule's name in the model is given in parentheses.
        a split of six levels or more. The order is judged on the route
        stage's extraction.
      - ``make scan-hops``, ``make cells`` (hold buffers that end only on
-       scan inputs) and the hold figures of full run 13
-     - Pass on full run 13 (``46efa04``, working build), release run not
-       yet made: 452 hold buffers (46.1 um2) end only on scan inputs,
-       against 6,665 in release 1.0, and hold at FF is +14.3 ps at sign-off.
-       Of the 15,000 hops none is under 10 ps at FF on the final layout
-       (``make scan-hops``; release 1.0: 232), and 48 were at the tree stage
-       before repair (placement parasitics, full run 10; release 1.0:
-       5,828).
+       scan inputs) and the hold figures of the release run
+     - Pass: in the release run 452 hold buffers (46.1 um2) end only on
+       scan inputs, against 6,665 in release 1.0, and hold at FF is
+       +14.3 ps at sign-off. Of the 15,000 hops none is under 10 ps at FF
+       on the final layout (``make scan-hops`` in the release checkout;
+       release 1.0: 232), and 48 were at the tree stage before repair
+       (placement parasitics, full run 10; release 1.0: 5,828).
    * - L3
      - Stitching again after placement meets the port buffers. The first
        stitch runs before they are added, so stitching again with the same
@@ -342,10 +343,10 @@ rule's name in the model is given in parentheses.
        the ``scan_in`` buffer drives, and the new last flop drives the
        chain's tail cell in front of the ``scan_out`` buffer.
      - Sign-off's port buffer check, the scan shift simulation of every
-       chain on the final netlist and the floorplan check's chain walk, on
-       full run 13
-     - Pass on full run 13 (``46efa04``, working build): sign-off's port
-       buffer check passed (no port meets logic without a buffer), the scan
-       shift simulation passed on all eight chains of the final netlist
-       (2,106 or 2,107 flops on ``core_clk``, 264 on ``ring_clk``), and so did
-       the floorplan check with the chain file.
+       chain on the final netlist and the floorplan check's chain walk, in
+       the release run
+     - Pass in the release run: sign-off's port buffer check passed (no
+       port meets logic without a buffer), the scan shift simulation passed
+       on all eight chains of the final netlist (2,106 or 2,107 flops on
+       ``core_clk``, 264 on ``ring_clk``), and so did the floorplan check
+       with the chain file.

@@ -11,10 +11,13 @@ notes give what the shader engine and the chip must provide around it. What
 is seen at the ports and registers is in the Harbinger-OAU interface
 description.
 
-These notes belong to release 1.0 (commit ``9f707e3``). Its release run,
-``make signoff`` from a clean checkout, built the final layout of full run 9
-again byte for byte and signed it off, so the figures that name run 9 are
-the release's. Figures are for the block in its own orientation.
+These notes belong to release 1.1 (commit ``771b55f``). Its release run,
+``make signoff`` from a clean checkout, built the final layout of full run
+13 again byte for byte and signed it off (runs/release_1_1.rst), so the
+figures that name run 13 are the release's. Release 1.0 (commit
+``9f707e3``) had the same RTL, outline, pins, grid and port budgets; what
+changed for integration is listed in the release notes. Figures are for
+the block in its own orientation.
 
 Pins
 ----
@@ -26,7 +29,7 @@ Pins
      - Layer
      - Pitch
      - Pins
-     - Extent in run 9
+     - Extent
    * - South
      - M5
      - 0.240 um (five tracks)
@@ -61,7 +64,7 @@ credit west of the L2 write, each port in the order in which the top module
 declares it, and each bus from bit 0 up. The shader engine must follow this
 order or send its port list, from which the file will be generated again.
 
-.. list-table:: South edge, west to east, in run 9
+.. list-table:: South edge, west to east
    :header-rows: 1
 
    * - Ports
@@ -108,7 +111,7 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - West pin in run 9
+     - West pin
      - Period, ``func``
      - Period, ``shift``
      - Setup uncertainty
@@ -136,12 +139,12 @@ Each clock's tree is rooted at its west pin. The chip brings the clock to
 the pin, and the block's own tree takes it from there to the registers. The
 timing models carry the insertion delay of both clocks at each corner, and
 the chip balances its tree against them. The figures below are those of
-full run 9, measured on its final layout by the clock report of
+full run 13, measured on its final layout by the clock report of
 ``make clock-report`` (``scripts/clock_report.tcl``, rise arrivals at the
 clock pins measured from the clock port, without derates) and by its
 sign-off. Both modes give the same figures.
 
-.. list-table:: Clock insertion in full run 9, in ps
+.. list-table:: Clock insertion in full run 13, in ps
    :header-rows: 1
 
    * - Figure
@@ -149,29 +152,42 @@ sign-off. Both modes give the same figures.
      - TT (0.7 V, 25 C)
      - FF (0.77 V, 0 C)
    * - ``core_clk`` registers (14,744): min, mean, max
-     - 412, 441, 504
-     - 312, 339, 394
-     - 256, 281, 331
+     - 411, 454, 531
+     - 309, 350, 417
+     - 252, 291, 353
+   * - ``core_clk`` SRAM clock pins (8): min, mean, max
+     - 343, 357, 370
+     - 265, 279, 291
+     - 222, 235, 248
    * - ``core_clk`` port registers (961): mean, spread about it
-     - 434, +39 / -21
-     - 333, +35 / -19
-     - 275, +32 / -18
+     - 447, +46 / -34
+     - 343, +42 / -32
+     - 284, +39 / -30
    * - ``ring_clk`` registers (264): min, mean, max
-     - 134, 235, 248
-     - 99, 173, 183
-     - 79, 137, 145
+     - 131, 231, 243
+     - 97, 170, 180
+     - 77, 135, 142
    * - mean arrival that sign-off takes for the port budgets, ``core_clk``
        and ``ring_clk``
-     - 435, 231
-     - 334, 170
-     - 278, 135
+     - 448, 227
+     - 345, 168
+     - 287, 133
 
 The ``core_clk`` tree is built as the specification's Clock tree section
 describes: the builder builds the whole tree with its levels balanced, and
 a latency trim delays the early leaves so that the port registers sit
-within 62.5 ps of their mean. The ``ring_clk`` tree stays as the builder
-makes it; level balancing left a few of its registers about 100 ps early,
-which hold repair covers inside the block.
+within 62.5 ps of their mean. Sign-off reads the widest at 53.8 ps from
+the mean at SS (release 1.0: 31.8 ps). It is the first flop of chain 5
+(``u_descriptors.group[1].stored_q[4]``), which ``scan_in[5]`` feeds: the
+chains are stitched again after the trim, so their end flops lie wherever
+the walk down the tree starts and ends, and the trim did not aim them at
+the port latency. The beat-bus and L2 registers spread +46 / -34 ps about
+their mean at SS by the clock report (release 1.0: +39 / -21 ps); that
+widening was not traced. The SRAMs are clocked about 90 ps before the
+registers' mean at SS, on purpose (the specification, Clock tree). The
+``ring_clk`` tree stays as the builder makes it; level balancing left 11
+of its port registers about 100 ps early, which hold repair covers inside
+the block.
 
 Resets
 ------
@@ -226,7 +242,7 @@ The budgets below are the time left outside the block, taken against the
 mean clock arrival at the block's registers, not against the clock pin.
 When the chip's tree brings the neighbour's registers to that same arrival,
 the neighbour has exactly these budgets. Against the clock pin, add the
-mean arrival (435 ps for ``core_clk`` at SS in run 9). The constraints of
+mean arrival (448 ps for ``core_clk`` at SS in run 13). The constraints of
 both modes carry them (``constraints/harbinger_oau.sdc``). The block's
 integration constraints in the hand-off views refer them to a register near
 the mean arrival, which only a top with the block's netlist can find. The
@@ -235,7 +251,7 @@ arrival at their corner instead. It is measured from the clock pin itself,
 without the ``BUFx4_ASAP7_75t_L`` that the constraints put on every input,
 because the models' arcs start there too. At SS this takes about 40 ps off
 the arrival. For example, the register's late arrival from the pin at SS is
-421 ps, so the beat bus's max input delay of 560 ps becomes 981 ps in
+435 ps, so the beat bus's max input delay of 560 ps becomes 995 ps in
 ``harbinger_oau_func_SS.top.sdc``.
 
 .. list-table::
@@ -312,14 +328,21 @@ Hold at the top
 ---------------
 
 Hold read in a top comes out 4 to 6 ps worse than in the block alone. The
-block therefore aims to keep 10 ps of hold slack at every endpoint, at SS
-and FF and in both modes, on its own extracted parasitics, which leaves the
-top at least 4 ps. Release 1.0 meets hold in the block at every corner and
-in both modes, but its worst slack is 18.1 ps at SS and only 2.6 ps at FF,
-short of the target there. The FF path ends at an SRAM write-data pin
-(``u_store.wdata_q[113]`` to ``wd_in[49]`` of bank 0, slice 1), so its
-figure is an estimate. The chip should therefore check hold at FF with
-flat timing of the block's netlist and SPEF, not with the models alone.
+block therefore keeps at least 10 ps of hold slack at every endpoint, at SS,
+TT and FF and in both modes, on its own extracted parasitics, which leaves
+the top at least 4 ps. This is a goal of release 1.1 that sign-off checks
+(``hold_slack_ns`` at least 0.010). In full run 13 the worst hold slack is
++38.7 ps at SS, +22.9 ps at TT and +14.3 ps at FF, the same in both modes
+(release 1.0: +18.1, +11.6 and +2.6 ps). The worst FF path is a scan
+hop between descriptor registers under two clock gate clones
+(``u_descriptors.slot_draw[763]`` to the scan input of ``slot_draw[816]``,
+runs/paths_release_1_1.rst). The worst SRAM write pin
+at FF has +14.7 ps (``u_store.wdata_q[278]`` to ``wd_in[22]`` of bank 1,
+slice 0), and the pin that limited release 1.0 (``wd_in[49]`` of bank 0,
+slice 1) has +27.3 ps. Figures through an SRAM pin are estimates, because
+the SRAM has a typical view only, so the chip should still check hold at FF
+with flat timing of the block's netlist and SPEF, not with the models
+alone.
 
 Scan
 ----
@@ -356,6 +379,13 @@ table gives the chains of release 1.1.
      - ``ring_clk``
      - 264
      - buffer
+
+On the final layout of full run 13 the hops from one flop's output to the
+next flop's scan input add up to 72,967 um (release 1.0: 56,067 um), since
+a leaf's flops lie in a cluster rather than a row, and 13,418 of the 15,000
+hops join two flops of one leaf. None of them has less than 10 ps of hold
+at FF (release 1.0: 232), and 452 hold buffers serve only scan inputs
+(release 1.0: 6,665), by ``make scan-hops`` and ``make cells``.
 
 The scan flops (SDFH) have only an inverted output, so every stage of a
 chain inverts. A flop at an odd position holds the complement of the bit
@@ -406,8 +436,8 @@ its M7 straps under these pads (committed in
 ``signoff/harbinger_oau.sources.toml``), so a chip that feeds the block
 elsewhere must have the drop analysed again.
 
-In run 9 the block drew 46.0 mW at the typical corner (0.7 V) with the
-sustained workload of the testbench, which is 65.8 mA on each rail. That is
+In run 13 the block drew 45.99 mW at the typical corner (0.7 V) with the
+sustained workload of the testbench, which is 65.7 mA on each rail. That is
 3.7 mA a pad on VDD and 4.4 mA a pad on VSS on average. The eight SRAMs
 take 25.1 mW of it, an estimate, since the macro has a typical model only.
 
@@ -418,19 +448,19 @@ take 25.1 mW of it, an estimate, since the macro has a typical model only.
      - Load
      - VDD
      - VSS
-   * - floorplan analysis of run 9's grid (the specification's Power grid
-       section)
+   * - floorplan analysis of the grid (the specification's Power grid
+       section), unchanged since release 1.0
      - 0.63 V, each SRAM at 3 mW, logic at 1.2 W/mm2
      - 1.61% (10.1 mV)
      - 2.11% (13.3 mV)
-   * - full run 9 sign-off
-     - 0.7 V, the workload's own power (46.0 mW)
-     - 1.46% (10.3 mV)
+   * - full run 13 sign-off
+     - 0.7 V, the workload's own power (45.99 mW)
+     - 1.47% (10.3 mV)
      - 1.29% (9.1 mV)
 
 Both rows are of the same grid, the one with two-cut rail via stacks. The
 floorplan analysis takes the larger load (53.1 mW at 0.63 V, against the
-workload's 46.0 mW at 0.7 V), so it gives the larger drop on both rails.
+workload's 45.99 mW at 0.7 V), so it gives the larger drop on both rails.
 
 The block's drop and the drop of the chip's grid up to the bumps add, and
 the specification's 2.5% per rail holds for their sum. The block keeps its
@@ -438,7 +468,7 @@ own drop within the floorplan figures above, the larger on each rail. The
 chip's grid must keep the drop at the bumps within the rest of 2.5%, which
 is 0.89% on VDD (5.6 mV of 0.63 V) and 0.39% on VSS (2.5 mV). Note that
 this leaves the chip little on VSS. The block has little room to lower its
-own share, because in run 9 its straps already take 19.5% of the M6 tracks
+own share, because in run 13 its straps already take 19.5% of the M6 tracks
 and 18.8% of the M7 tracks against the specification's 20%.
 
 Routing over the block
@@ -455,13 +485,13 @@ Stated limits
 -------------
 
 The block sustains one beat per cycle while the aligner needs at most one
-L2 write per beat (1.000 beats per cycle in run 9's workload). Small waves
+L2 write per beat (1.000 beats per cycle in run 13's workload). Small waves
 that alternate between buffers need up to two writes a beat, and the rate
 then falls below one beat per cycle, towards one half, as the
 specification's Throughput section states. Consecutive waves of one draw
 share a buffer, so this happens only when buffers change wave by wave.
 
-.. list-table:: Small waves alternating between buffers, full run 9 sign-off
+.. list-table:: Small waves alternating between buffers, full run 13 sign-off
    :header-rows: 1
 
    * - Case

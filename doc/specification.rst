@@ -602,7 +602,9 @@ Clock gating and scan
 and the aligner's line registers. Scan is inserted after synthesis: every
 flop is swapped to its scan twin at the floorplan, and eight chains are
 stitched by location after global placement, so that the port buffers and
-the electrical repair see them. Chains 0 to 6 hold ``core_clk`` flops and
+the electrical repair see them. Once the clock tree is built, the flops
+between each chain's ends are stitched again in the order of the tree
+(Scan order, below). Chains 0 to 6 hold ``core_clk`` flops and
 chain 7 the ``ring_clk`` flops, so no chain crosses a clock. The scan flops
 have only an inverted output, so the chains invert. The ``shift`` mode runs
 both clocks at 10 ns with ``scan_en`` high.
@@ -684,6 +686,15 @@ Ordered by the tree, most hops stay within one leaf, and the chain
 crosses a split of six levels or more only where the walk leaves a large
 branch. We budget one delay cell for each hop across such a split, and
 the leaf-to-leaf hops below it need none.
+
+In release 1.1 (full run 13, built again by the release run) 13,418 of the
+15,000 hops join two flops of one leaf, and 19 cross a split of six levels
+or more. On the final layout no hop has less than 10 ps of hold at FF
+(the worst, 14.3 ps, on a hop whose leaves part four levels up), and 452 hold buffers
+serve only scan inputs, against 6,665 in release 1.0 (``make scan-hops``,
+``make cells``). The hops are longer: 72,967 um from output to scan input,
+against 56,067 um, because a leaf's flops lie in a cluster rather than a
+row.
 
 Clock tree
 ----------

@@ -352,3 +352,14 @@ other files in this folder.
      - 0 (router), 0 beyond the stock rules (deck)
      - 12,648 cells + 5,618 SRAM (83,859 cells, 1,652 hold buffers)
      - closure_run12.rst
+   * - release 1.1, ``make signoff`` from a clean checkout of ``771b55f``
+     - netlist of ``1488805``
+     - GDS, views, sign-off (SIGNOFF PASS), own checks; the same layout as
+       full run 13, byte for byte; 4 h 0 min at 8 threads
+     - +16.4 (sign-off)
+     - 0
+     - +38.7 (SS), +22.9 (TT), +14.3 (FF)
+     - 0 (incremental global route)
+     - 0 (router), 0 beyond the stock rules (deck)
+     - 12,648 cells + 5,618 SRAM (83,859 cells, 1,652 hold buffers)
+     - release_1_1.rst

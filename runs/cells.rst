@@ -1,13 +1,15 @@
-Cell composition of release 1.0
+Cell composition of release 1.1
 ===============================
 
-Release 1.0 (commit ``9f707e3``, RTL unchanged since ``1488805``,
-``NUM_BUFFERS`` 8) synthesized to 81,866 standard cells and ended with
-89,791 placed cells. Its layout is the final layout of full run 9, which
-the release run built again byte for byte, and the tables below are the
-release run's ``make cells`` (``scripts/cell_composition.tcl``). It counts
-both netlists: the synthesis by unit against the customer's estimate, and
-the final database by kind against the synthesis.
+Release 1.1 (commit ``771b55f``, RTL unchanged since ``1488805``,
+``NUM_BUFFERS`` 8) synthesized to 81,866 standard cells, as release 1.0
+did, and ended with 83,859 placed cells (release 1.0: 89,791). Its layout
+is the final layout of full run 13, which the release run built again, and
+the tables below are the release run's ``make cells``
+(``scripts/cell_composition.tcl``). It counts both netlists: the synthesis
+by unit against the customer's estimate, and the final database by kind
+against the synthesis. Release 1.0's counts are those of its commit's
+release run, in the same classes.
 
 Synthesis by unit
 -----------------
@@ -77,73 +79,83 @@ carry a name from the synthesized netlist and counts as logic. Anything else
 is counted as not classified, and the script then fails after writing the
 table. The synthesis column goes through the same rules.
 
-==============================================================  =========  ========  =======  ========
-Kind                                                            Synthesis  Area um2  Final    Area um2
-==============================================================  =========  ========  =======  ========
-logic from synthesis                                               66,778   6,249.9   55,202   5,407.9
-scan flops (SDFH*)                                                      0       0.0   15,008   5,471.1
-flops and latches without scan                                     15,008   4,376.3        0       0.0
-clock gates (ICG*)                                                     79      20.7       79      24.2
-clock gate clones (\*_clone_\*)                                         0       0.0      314      96.1
-clock tree buffers (clkbuf\_\*)                                         0       0.0    2,149     501.3
-clock tree loads (clkload*)                                             0       0.0    1,073      74.3
-clock delay buffers (delaybuf*)                                         0       0.0       21       4.9
-other cells on the clock network                                        0       0.0      928      94.7
-hold buffers (hold*, eco_hold*)                                         0       0.0    7,719     787.8
-repair buffers, placement (place*)                                      0       0.0    5,376     473.7
-repair buffers, slew and load (wire*, load_slew*, eco_slew*)            0       0.0      851     221.4
-repair cells, setup (rebuffer*, split*, clone*)                         0       0.0        0       0.0
-port buffers (input*, output*)                                          0       0.0    1,056      77.1
-scan chain tails (scan_tail\_\*)                                        0       0.0        8       0.6
-tie cells                                                               1       0.0        7       0.3
-SRAM macros                                                             8   5,617.9        8   5,617.9
-tap and row-end cells                                                   0       0.0    2,666      77.7
-fillers                                                                 0       0.0  391,363  10,948.7
-decaps                                                                  0       0.0        0       0.0
-not classified                                                          0       0.0        0       0.0
-all instances                                                      81,874  16,265.0  483,828  29,879.9
-cells without SRAMs, taps, fillers and decaps                      81,866  10,647.0   89,791  13,235.5
-==============================================================  =========  ========  =======  ========
+===============================================================================  =========  ========  =======  ========  ===========
+Kind                                                                             Synthesis  Area um2  Final    Area um2  Release 1.0
+===============================================================================  =========  ========  =======  ========  ===========
+logic from synthesis                                                                66,778   6,249.9   55,202   5,408.1       55,202
+scan flops (SDFH*)                                                                       0       0.0   15,008   5,471.3       15,008
+flops and latches without scan                                                      15,008   4,376.3        0       0.0            0
+clock gates (ICG*)                                                                      79      20.7       79      24.2           79
+clock gate clones (\*_clone_\*)                                                          0       0.0      314      96.1          314
+clock tree buffers (clkbuf\_\*)                                                          0       0.0    2,149     501.3        2,149
+clock tree loads (clkload*)                                                              0       0.0    1,073      74.3        1,073
+clock delay buffers (delaybuf*, clkdelay\_\*)                                            0       0.0      949      99.6          949
+other cells on the clock network                                                         0       0.0        0       0.0            0
+hold buffers (hold*, eco_hold*)                                                          0       0.0    1,652     168.6        7,719
+repair buffers, placement (place*)                                                       0       0.0    5,376     474.1        5,376
+repair buffers, slew, load, routing (wire*, load*, eco_slew*, eco_short*)                0       0.0      986     252.0          851
+repair cells, setup (rebuffer*, split*, clone*)                                          0       0.0        0       0.0            0
+port buffers (input*, output*)                                                           0       0.0    1,056      77.2        1,056
+scan chain tails (scan_tail\_\*)                                                         0       0.0        8       0.6            8
+tie cells                                                                                1       0.0        7       0.3            7
+SRAM macros                                                                              8   5,617.9        8   5,617.9            8
+tap and row-end cells                                                                    0       0.0    2,666      77.7        2,666
+fillers                                                                                  0       0.0  411,003  11,536.6      391,363
+decaps                                                                                   0       0.0        0       0.0            0
+not classified                                                                           0       0.0        0       0.0            0
+all instances                                                                       81,874  16,265.0  497,536  29,879.9      483,828
+cells without SRAMs, taps, fillers and decaps                                       81,866  10,647.0   83,859  12,647.7       89,791
+===============================================================================  =========  ========  =======  ========  ===========
 
 The script also printed::
 
    Clock network: 3493 nets from core_clk and ring_clk.
    Synthesized cells still present by name in the final database: 70297 of 81874.
-   Hold buffers that end only on scan inputs (SI): 6665 of 7719, 680.2 um2.
+   Hold buffers that end only on scan inputs (SI): 452 of 1652, 46.1 um2.
 
-From synthesis to the final database the block gained 7,925 cells and
-2,588.5 um2 (10% and 24%). Placement removed 11,576 of the 11,648 buffers
-that synthesis left and added 5,376 of its own, as many as remain at the
-end. The synthesized tie cell became seven at placement. The scan flops add 1,094.8 um2
-over plain flops of the same count, 42% of the added area. The clock trees
-take 4,171 cells and 675.2 um2, plus 314 gate clones. The 928 other cells
-on the clock network are the latency trim's delay buffers (313
-``clkdelay_1_*`` and 615 ``clkdelay_2_*``), which the delay buffer rule does
-not name. Repair buffers take 6,227 cells and 695.1 um2, and port buffers
-1,056 cells (353 on inputs, 703 on outputs). The flow places no decaps.
+From synthesis to the final database the block gained 1,993 cells and
+2,000.7 um2 (2% and 19%; release 1.0: 7,925 cells and 2,588.5 um2).
+Placement removed 11,576 of the 11,648 buffers that synthesis left and
+added 5,376 of its own, as many as remain at the end. The synthesized tie
+cell became seven at placement. The scan flops add 1,095.0 um2 over plain
+flops of the same count, 55% of the added area. The clock trees take 4,171
+cells and 675.2 um2, plus 314 gate clones, as in release 1.0: the delay
+buffers are the latency trim's (313 ``clkdelay_1_*`` and 615
+``clkdelay_2_*``) and the builder's 21 ``delaybuf*``. Repair buffers take
+6,362 cells and 726.1 um2, and port buffers 1,056 cells (353 on inputs,
+703 on outputs). The flow places no decaps.
+
+The release 1.0 column is ``make cells`` on release 1.0's final database
+in another build, with the classes of commit ``b39e9e0`` (the report
+carries that commit's labels), which count the 928 trim delay buffers with
+the delay buffers (release 1.0's own table counted them as other cells on
+the clock network). The script of this release adds only the
+``eco_short`` name to the slew and load class. That run left no cell unclassified, so release 1.0 has no cell
+of those names, and the script of this release would count it alike.
 
 Hold buffers
 ------------
 
-Hold buffers are the largest addition after the scan flops, with 7,719
-cells and 787.8 um2 (30% of the added area). The tree stage placed 6,194 of
-them. The ECO placed the other 1,525, which are 1,224 buffers and one delay
-cell in its first round and 300 buffers in its second. Of the 7,719, 6,665
-(680.2 um2) end only on flops' scan inputs, so they serve the chains and not
-the functional paths (run 6: 11,824 of 16,045).
+Hold buffers take 1,652 cells and 168.6 um2 (release 1.0: 7,719 and
+787.8 um2). The tree stage placed 304 of them, after the chains were
+stitched again in the order of the tree (release 1.0: 6,194). The ECO
+placed the other 1,348: 1,294 in its first round, 48 in its second and 6
+in its third. Of the 1,652, 452 (46.1 um2) end only on flops' scan inputs
+(release 1.0: 6,665 of 7,719, 680.2 um2).
 
-==========================  ======  ============
-Full run                    Cells   Hold buffers
-==========================  ======  ============
-6                           96,424        16,045
-7                           90,695         9,374
-8                           89,524         6,637
-9 (release 1.0)             89,791         7,719
-==========================  ======  ============
+==========================  ======  ============  =========================
+Full run                    Cells   Hold buffers  Only on scan inputs
+==========================  ======  ============  =========================
+6                           96,424        16,045  11,824
+7                           90,695         9,374  not counted
+8                           89,524         6,637  not counted
+9 (release 1.0)             89,791         7,719  6,665
+10                          84,197         1,897  495
+13 (release 1.1)            83,859         1,652  452
+==========================  ======  ============  =========================
 
 Run 8's figures are of the route stage's database, because its ECO result
-was set aside, while run 9's include the ECO's three rounds. At the tree stage
-alone, run 9 placed 6,194 hold buffers against run 8's 6,637.
+was set aside. The other runs' include the ECO's three rounds.
 
 Commands
 --------
@@ -163,10 +175,9 @@ which it did.
 Not checked
 -----------
 
-The split of a row by name (trim delay buffers, ECO cells, port buffers)
-and the hold buffers of each stage come from a separate count of instance
-names in run 9's ``3_place.odb``, ``4_cts.odb``, ``5_route.odb`` and
-``5_3_eco.odb``, which the release run built again unchanged, not from
-``make cells``. That ``place*`` buffers come from global placement is read
-from those databases, not from a tool message. No cell matched the setup
-repair rules in this run.
+The split of a row by name (trim delay buffers, port buffers) and the hold
+buffers of each stage come from a separate count of instance names in run
+13's ``4_cts.odb``, ``5_route.odb`` and the three ECO databases, which the
+release run built again unchanged, not from ``make cells``. That ``place*`` buffers come from global
+placement is read from those databases, not from a tool message. No cell
+matched the setup repair rules in this run.

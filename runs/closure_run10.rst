@@ -48,7 +48,7 @@ against 6,407 endpoints and 6,194 buffers in release 1.0:
    [INFO RSZ-0032] Inserted 304 hold buffers.
    [INFO RSZ-0033] No hold violations found.
 
-The hops are 17% longer from output to scan input (72,963 against
+The hops are 30% longer from output to scan input (72,963 against
 56,067 um), because a leaf's flops lie in a cluster rather than a row.
 
 SRAM clocks

@@ -248,3 +248,7 @@ Not done in these runs: the layout, clock-tree and congestion pictures
 and the clock report's insertion table were not written again from this
 layout, and the integration notes, specification and runs/cells.rst still
 give release 1.0's figures.
+
+The release run of release 1.1 (release_1_1.rst) built run 13's final layout
+again byte for byte from a clean checkout of ``771b55f``, with the same
+route sessions, and its sign-off passed.

@@ -149,4 +149,6 @@ with ``make signoff`` in a clean checkout: they equal the committed files
 (sign-off rebuilt 10 of 10), and ``make check-views`` passed at SS, TT and
 FF with every port slack within 0.01 ps of the block's. The committed
 views now come from full run 13's layout, whose ``make check-views`` passed
-at SS, TT and FF.
+at SS, TT and FF. The release run of release 1.1 built the same files from
+that layout again (sign-off rebuilt 16 of 16), and its ``make check-views``
+passed at SS, TT and FF.

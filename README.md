@@ -9,12 +9,12 @@ hardened block, closed on ASAP7 at 800 MHz with the metal stack cut at M7.
 
 ![Routed block, cells coloured by unit: the SRAM strip along the north edge, the logic below, beat-bus and L2 pins along the south](runs/layout.png)
 
-**Release 1.0 is commit `9f707e3`, and it is signed off.** `make signoff`
+**Release 1.1 is commit `771b55f`, and it is signed off.** `make signoff`
 from a clean checkout of that commit, at 8 threads, ran the whole flow to
 GDS, the hand-off views, the sign-off command and the project's own checks
-in 3 h 58 min and ended `make signoff: PASS`, with
+in 4 h 0 min and ended `make signoff: PASS`, with
 
-    SIGNOFF PASS harbinger_oau: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults
 
 `signoff run --record` and `signoff run --release` in the same checkout
 then ended
@@ -22,24 +22,23 @@ then ended
     SIGNOFF PASS harbinger_oau: 29 passed; not applicable: frozen, antenna, levels, faults, record
     SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults
 
-(runs/release_1_0.rst). The lock comparison read "not applicable" in the
-first run only, because the checkout then lay in a folder where the command
-found no locked limits to compare with, and it was moved beside them for
-the other two runs. The release run built full run 9's final layout
-(runs/closure_run9.rst) again byte for byte, so the figures below are those
-of both. signoff/pending is empty. The release notes
-(doc/release_notes.rst) list what integration receives and what stays
-open. Commits after `9f707e3` change the flow towards release 1.1 (below),
-the documents and the run records; release 1.0 is rebuilt from its own
-commit.
+(runs/release_1_1.rst). The release run built full run 13's final layout
+(runs/closure_run12.rst) again byte for byte, so the figures below, from
+the release run of `771b55f`, are those of both. signoff/pending is empty. The
+release notes (doc/release_notes.rst) list what integration receives, what
+changed since release 1.0 and what stays open. Commits after `771b55f`
+change only the documents and the run records.
 
-## Release 1.1, in preparation
+**Release 1.0 is commit `9f707e3`**, the previous release, signed off in
+the same way (runs/release_1_0.rst). It is rebuilt from its own commit.
+
+## Release 1.1
 
 Release 1.1 takes hold at every corner to 10 ps, so that a shader-engine
 top, which reads hold 4 to 6 ps worse than the block alone, still meets it,
 and recovers the area and power that the scan hops' hold buffers took in
-release 1.0. The flow for it changes from the clock tree on. The RTL and
-the outline are those of release 1.0:
+release 1.0. The RTL and the outline are those of release 1.0, and the
+flow changes from the clock tree on:
 
 - the scan chains are stitched again once the tree is built, in the order
   of a walk down the tree, so that most hops join two flops of one leaf
@@ -54,42 +53,20 @@ the outline are those of release 1.0:
   The third round gives a net that the route before left shorted against
   a supply a buffer at its loads, so that it is routed globally anew;
 - the hand-off views add, for each mode and corner, constraints that a top
-  with the timing models only can read;
-- signoff/harbinger_oau.toml holds the release's three goals: hold of at
-  least 10 ps, cell area of at most 12,800 um2 and power at the workload of
-  at most 46.03 mW.
+  with the timing models only can read.
 
-Full run 13 is the layout of this flow at commit `46efa04`, built with
-`make THREADS=8 signoff` in the working build: full run 12 (commit
-`e89e4e4`) ran the ECO's three rounds from the route stage, and run 13 ran
-the third round again with the fix for the one short that run 12's routes
-had kept (runs/closure_run12.rst). Run 13's first two rounds are therefore
-run 12's, whose code path the fix leaves as it was, and their stage stamps
-were set by hand. Its sign-off passed every check but the
-two that compare with the committed views and record. The views in views/
-and runs/signoff.csv were then written from run 13's layout
-(`make views-update`, `signoff run --record`), and sign-off of the same
-layout with them ended
+The release's three goals are `[[goal]]`s of signoff/harbinger_oau.toml,
+and sign-off checks them with the locked limits:
 
-    PASS  lock         3 of 3 items passed, 0 s
-    PASS  rebuilt      16 of 16 items passed, 3 s
-    PASS  goals        6 of 6 items passed, 0 s
-    PASS  record       22 of 22 items passed, 0 s
-    SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults
+| Goal (sign-off) | Bound | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| Hold at SS, TT and FF, both modes (`hold_slack_ns`) | at least 10 ps | +2.6 ps (FF) | +14.3 ps (FF); +22.9 ps TT, +38.7 ps SS |
+| Cell area (`cell_area_um2`) | at most 12,800 um2 | 13,235.5 um2 | 12,647.7 um2 |
+| Power at the workload (`power_mw`) | at most 46.03 mW | 46.026 mW | 45.987 mW |
 
-| Figure (sign-off) | Release 1.0 | Full run 13 |
-|---|---|---|
-| Setup at SS, func | +2.8 ps | +16.4 ps |
-| Hold at SS, TT, FF (both modes alike; goal at least 10 ps) | +18.1, +11.6, +2.6 ps | +38.7, +22.9, +14.3 ps |
-| Cell area (goal at most 12,800 um2) | 13,235.5 um2 | 12,647.7 um2 |
-| Power at the workload (goal at most 46.03 mW) | 46.026 mW | 45.987 mW |
-| Cells; hold buffers; hold buffers only on scan inputs (`make cells`) | 89,791; 7,719; 6,665 | 83,859; 1,652; 452 |
-| Wire length | 941,646 um | 979,125 um |
-| Router violations, pins over the slew limit | 0, 0 | 0, 0 |
-
-These figures are not yet those of a release. The release run
-(`make signoff` from a clean checkout, then `--record` and `--release`)
-has not been made at this flow.
+runs/release_1_1.rst sets every figure of the two releases side by side.
+Full run 13 (runs/closure_run12.rst) is the stage-by-stage build in which
+the layout was closed; the release run built it again.
 
 ## RTL freeze
 
@@ -105,23 +82,25 @@ failing test.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +2.8 ps, from `ab_valid` (run 8: -41.1 ps on 104 endpoints) | release 1.0, sign-off |
-| Hold, SS, TT and FF, both modes | >= 0, a few ps left for the top | +18.1 ps SS, +11.6 ps TT, +2.6 ps FF (run 8: -36.5 / -85.6 / -114.6 ps); the FF margin, at an SRAM write pin, is below the 4 to 6 ps that a top reads worse | release 1.0, sign-off |
-| Port skew | <= 62.5 ps (5% of the period) | 31.8 ps at SS for `core_clk` (run 8: 40.4 ps) | release 1.0, sign-off |
-| Clock-pin slew at TT | <= 60 ps | 42.5 ps | release 1.0, sign-off |
-| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over 320 ps at SS (worst 312.7 ps; run 8: 577 pins, worst 1,075 ps); capacitance and fanout within limits; every port buffered | release 1.0, sign-off |
-| Sustained throughput | >= 0.98 beats per cycle | 1.000 | release 1.0, sign-off (bench) |
-| Oldest-wave latency | <= 16 cycles | 15 | release 1.0, sign-off (bench) |
-| Static IR drop per rail | <= 2.5% | 1.47% VDD, 1.29% VSS at the workload's power (46.03 mW); 1.61% VDD, 2.11% VSS at the floorplan (logic at 1.2 W/mm2) | release 1.0, sign-off; `make ir-floorplan` |
-| Grid share of M6 / M7 tracks | <= 20% | 19.5% / 18.8% | release 1.0 (`make check-strap-share`) |
-| SLVT share of cells | <= 35% | 5.15% | release 1.0 (`make check-slvt`) |
-| No shape or via above M7 in the GDS | none | none | release 1.0 (`make check-stack-gds`) |
-| Signal layers M2 to M7, grid on M1, M2, M6, M7 | as stated | signals on M2 to M6 (runs/m7_track_assignment.rst), grid on M1, M2, M6, M7 | release 1.0 (`make check-layers`) |
-| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; no deck marker beyond the stock rules; LVS passes (run 8: 87 violations at the rails' via stacks) | release 1.0, sign-off |
+| Core clock, SS 0.63 V 100 C | 1.25 ns, setup slack >= 0 | +16.4 ps in the `func` mode, from `u_ingress.check_wave_q[2]` (release 1.0: +2.8 ps) | release 1.1, sign-off |
+| Hold, SS, TT and FF, both modes | >= 0, 10 ps left for the top (goal of release 1.1) | +38.7 ps SS, +22.9 ps TT, +14.3 ps FF (release 1.0: +18.1, +11.6, +2.6 ps) | release 1.1, sign-off |
+| Cell area (goal of release 1.1) | <= 12,800 um2 | 12,647.7 um2 (release 1.0: 13,235.5 um2) | release 1.1, sign-off |
+| Power at the workload (goal of release 1.1) | <= 46.03 mW | 45.987 mW at TT (release 1.0: 46.026 mW) | release 1.1, sign-off |
+| Port skew | <= 62.5 ps (5% of the period) | 53.8 ps at SS for `core_clk` (release 1.0: 31.8 ps) | release 1.1, sign-off |
+| Clock-pin slew at TT | <= 60 ps | 35.9 ps (release 1.0: 42.5 ps) | release 1.1, sign-off |
+| Slew, capacitance, fanout, port buffers | Liberty and SDC limits, a buffer at each switching port | no pin over 320 ps at SS (worst 316.7 ps); capacitance and fanout within limits; every port buffered | release 1.1, sign-off |
+| Sustained throughput | >= 0.98 beats per cycle | 1.000 | release 1.1, sign-off (bench) |
+| Oldest-wave latency | <= 16 cycles | 15 | release 1.1, sign-off (bench) |
+| Static IR drop per rail | <= 2.5% | 1.47% VDD, 1.29% VSS at the workload's power (45.99 mW); 1.61% VDD, 2.11% VSS at the floorplan (logic at 1.2 W/mm2) | release 1.1, sign-off; `make ir-floorplan` |
+| Grid share of M6 / M7 tracks | <= 20% | 19.5% / 18.8% | release 1.1 (`make check-strap-share`) |
+| SLVT share of cells | <= 35% | 5.68% | release 1.1 (`make check-slvt`) |
+| No shape or via above M7 in the GDS | none | none | release 1.1 (`make check-stack-gds`) |
+| Signal layers M2 to M7, grid on M1, M2, M6, M7 | as stated | signals on M2 to M6 (runs/m7_track_assignment.rst), grid on M1, M2, M6, M7 | release 1.1 (`make check-layers`) |
+| Routing, DRC, LVS | clean | 0 router violations, 0 shorts, 0 opens; no deck marker beyond the stock rules; LVS passes | release 1.1, sign-off |
 | Die area | <= 34,251 um2 | 34,251 um2 (259.416 x 132.030 um) | frozen outline |
-| Cells | about 50,000 (plan) | 81,866 at synthesis, 89,791 at the end, 7,719 of them hold buffers (run 8: 89,524 and 6,637) | release 1.0 (`make cells`) |
-| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um); 58% at the end | release 1.0 |
-| Mutants caught | >= 26 of 30, >= 14 of 20 in control | 29 of 30, 18 of 20; survivor 110 proved equivalent | release 1.0, sign-off |
+| Cells | about 50,000 (plan) | 81,866 at synthesis, 83,859 at the end, 1,652 of them hold buffers and 452 of those only on scan inputs (release 1.0: 89,791, 7,719 and 6,665) | release 1.1 (`make cells`) |
+| Starting utilization, outline | 50%, 2:1 | 49.9%, 1.997:1 (core 255.10 x 127.71 um); 56% at the end | release 1.1 |
+| Mutants caught | >= 26 of 30, >= 14 of 20 in control | 29 of 30, 18 of 20; survivor 110 proved equivalent | release 1.1, sign-off |
 
 `NUM_BUFFERS` is 8, the legal value nearest the 50,000-cell estimate (96,670
 cells at 16 buffers in the first synthesis); runs/cells.rst gives the cells
@@ -143,51 +122,46 @@ the ECO stage in `make signoff`, the hand-off views and their check
 composition, and the project's own checks, each seen to fail on a bad
 input (stack, strap share, SLVT share, floorplan targets and outline, wire
 layers, pad feed points, scan shift, reset from an unknown state, views,
-clock slew, cell composition). runs/signoff.csv is recorded from full run
-9's final layout, and signoff/pending is empty. Release 1.0: `make signoff`
-from a clean checkout of its commit ends SIGNOFF PASS, the record and
-release runs pass, the committed views equal those built, and the release
-notes are in doc/release_notes.rst.
+clock slew, cell composition). runs/signoff.csv is recorded
+from full run 13's final layout, which the release run built again, and
+signoff/pending is empty. Release 1.1: `make signoff` from a clean checkout
+of its commit ends SIGNOFF PASS with the three goals met, the record and
+release runs pass, the committed views equal those built, tb/ equals the
+locked testbench, and the release notes are in doc/release_notes.rst, with
+those of release 1.0. The release's work items are closed: the scan chains
+in tree order with their port buffers kept, hold of at least 10 ps at every
+corner and mode on the block's own extraction, the SRAM write pins
+included, the area and power goals, the ECO that keeps the clock wires
+with its rounds sharing one script, and the constraints for a top that
+reads only the models.
 
-Open in release 1.0 (none of these is a sign-off miss of that release):
-- hold at FF is met by 2.6 ps only, at an SRAM write pin, which leaves less
-  than the 4 to 6 ps that hold reads worse inside a top (release 1.1's
-  hold goal, with the SRAM clocks earlier and the ECO aiming at 15 ps);
-- scan hops: most hold buffers (6,665 of 7,719) serve only scan inputs fed
-  straight from the previous flop (release 1.1's chains in tree order);
-- the ECO's first round routes the clock nets again too, which moved hold by
-  up to 27 ps in run 9. Release 1.1's flow keeps the clock wires in every
-  round (full run 12: hold at FF +12.7 ps after the first round's route,
-  against -12.5 ps with the whole block routed again);
+Open in release 1.1 (none of these is a sign-off miss):
+- a stopped detailed route names only the first pin without access that
+  its router met, so the ECO's second round took five sessions, four of
+  them stopped after 4 to 7 minutes each in the release run;
+- the route stage's global router counts the M5 tracks over the SRAMs,
+  where the grid's via bars leave no crossing, so the route stage still
+  leaves the short of `net11528` against VSS, and only the ECO's third
+  round removes it;
+- the ECO's incremental global route sees only the nets that it routes: in
+  a scratch session it reported a demand of 183 on the whole grid after
+  routing two nets, so the changed nets are routed without the congestion
+  of the kept ones;
+- the port registers spread 53.8 ps about their mean at SS, within the
+  62.5 ps limit but wider than release 1.0's 31.8 ps. The widest is the
+  first flop of chain 5, since the chains are stitched again after the
+  latency trim, which thus does not aim their end flops at the port
+  latency; the beat-bus and L2 registers spread wider too (+46 / -34 ps at
+  SS by the clock report, against +39 / -21 ps), for a cause not traced;
 - the ECO's later rounds route again the signal nets of every cell within
   1 um of a changed one, because the router stopped on a kept pin beside a
   new cell (DRT-1231);
 - signals route on M2 to M6: the router takes the kit's Pad layer as the
   layer above M7 and crashes in track assignment, and no router setting
   that keeps the technology as specified avoids it;
-- mutants 14 and 95 are proved only in part (runs/mutants.rst).
-
-Open for release 1.1: the release run from a clean checkout of the release
-commit (`make signoff`, then `--record` and `--release`), and from it the
-before-and-after table, the worst paths of each corner and mode, the
-pictures, the integration notes and specification, and the release notes.
-Weaknesses of the flow found in runs 12 and 13, none of them a sign-off
-miss:
-- a stopped detailed route names only the first pin without access that
-  its router met, so the second round of run 12 took five sessions, four of
-  them stopped after 6 to 12 minutes each;
-- the route stage's global router counts the M5 tracks over the SRAMs,
-  where the grid's via bars leave no crossing, so the route stage still
-  leaves the short of `net11528`, and only the ECO's third round removes
-  it;
-- the ECO's incremental global route sees only the nets that it routes: in
-  a scratch session it reported a demand of 183 on the whole grid after
-  routing two nets, so the changed nets are routed without the congestion
-  of the kept ones;
-- the ECO took 3 h 11 min at 8 threads (81, 79 and 31 minutes for its
-  rounds in runs 12 and 13, beside a second 8-thread run for the first two),
-  so `make signoff` from a clean checkout is expected to take about six
-  and a half hours (release 1.0: 3 h 58 min).
+- mutants 14 and 95 are proved only in part (runs/mutants.rst);
+- the block has about 82,000 cells at synthesis, against the plan's
+  estimate of 50,000, at the smallest legal number of append buffers.
 
 ## Using the repository
 
@@ -223,6 +197,6 @@ into `build/`.
 - doc/interface.rst: ports, protocols, registers, and what happens when requests meet
 - doc/integration.rst: what the chip must provide around the block
 - doc/design_review.rst: review findings and their fixes
-- doc/release_notes.rst: release 1.0, what integration receives and what stays open
+- doc/release_notes.rst: releases 1.1 and 1.0, what integration receives, what changed and what stays open
 - model/README.rst: the protocol models and what they found
 - runs/: the run table and records
