@@ -59,8 +59,9 @@ runs/route_sram_bars.rst); release 1.2 has no release run yet.
        (``9f707e3``).
    * - R3
      - One-beat waves of eight records alternating between two buffers at
-       word 4 need twelve writes for eight beats (0.67 beats per cycle).
-       Seven-record waves over sixteen buffers reach 0.76.
+       word 4 need twelve writes for eight beats (at most 0.667 beats per
+       cycle). Seven-record waves each to another buffer need 22 writes for
+       16 beats (at most 0.727), over eight buffers or sixteen.
      - moderate
      - None in the design. Buffers change in wave order only at draw
        boundaries, and open lines per buffer would add about 2,500 flops to
@@ -68,8 +69,9 @@ runs/route_sram_bars.rst); release 1.2 has no release run yet.
        (section Throughput).
      - ``alternate`` (rates over two and all eight buffers, reported, and
        the run fails below 0.5)
-     - Pass at 0.720 over two buffers and 0.815 over eight
-       (``9f707e3``).
+     - Pass (``9f707e3``). The run's figures (0.720 and 0.815) are taken
+       over a window of waves and are not sustained rates; the ceilings
+       above bound the sustained rate.
    * - R4
      - The credit returned a slot whose rows were still to be read. With
        ``l2_ready`` low for 500 cycles, wave 74 could overwrite wave 10's

@@ -489,18 +489,26 @@ L2 write per beat (1.000 beats per cycle in run 13's workload). Small waves
 that alternate between buffers need up to two writes a beat, and the rate
 then falls below one beat per cycle, towards one half, as the
 specification's Throughput section states. Consecutive waves of one draw
-share a buffer, so this happens only when buffers change wave by wave.
+share a buffer, so this happens only when buffers change wave by wave. The
+sustained rate can never pass beats over L2 writes, one write a cycle:
 
-.. list-table:: Small waves alternating between buffers, full run 13 sign-off
+.. list-table:: Small waves alternating between buffers: ceilings from the writes each case needs
    :header-rows: 1
 
    * - Case
-     - Beats per cycle
+     - Writes per beat
+     - Beats per cycle, at most
    * - one-beat waves of eight records, alternating between two buffers
        whose counters start at word 4
-     - 0.720
-   * - seven-record waves, each to the next of all eight buffers
-     - 0.815
+     - 12 for 8
+     - 0.667 (2/3)
+   * - seven-record waves, each to the next of eight or sixteen buffers
+     - 22 for 16
+     - 0.727 (8/11)
+
+The testbench's ``alternate`` run reports a rate over a window of waves
+inside each case; that window is not the sustained rate and can read above
+these ceilings.
 
 Signals route on M2 to M6, inside the specification's M2 to M7, and M7
 carries only the grid. With M7 as the top signal layer, the router stops in

@@ -137,8 +137,8 @@ each carrying the wave's full tag. Beat ``k`` holds records ``8k`` to
 ``8k + 7``; records past the count are ignored. Waves may finish in any
 order within the window.
 
-``ab_retire_seq_valid`` is low from a core reset until software has written
-START_SEQ and set the enable. ``ab_retire_seq`` only moves forward, by one
+``ab_retire_seq_valid`` is high while START_SEQ has been written since the
+core reset and the enable is 1. ``ab_retire_seq`` only moves forward, by one
 wave at a time.
 
 The shader engine must never deliver a beat of a wave more than 192 waves
@@ -160,7 +160,8 @@ Registers
 ---------
 
 Registers are 32 bits wide and addressed by a 12-bit word address over the
-ring.
+ring. Bits that the table does not name, and buffer bits at or above
+``NUM_BUFFERS``, read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +194,11 @@ ring.
      - STATUS
      - RO
      - [7:0] retire pointer, [15:8] allocation pointer, [16] enable,
-       [17] start written, [18] idle, [19] ``ab_retire_seq_valid``
+       [17] start written, [18] idle (no slot holds a wave, no beat is in
+       ingress or the store's write buffer, no read or close is pending, and
+       the aligner, the L2 output register and its skid register are empty;
+       a dropped beat keeps it low for a few cycles), [19]
+       ``ab_retire_seq_valid``
    * - ``0x005``
      - ERROR_FLAGS
      - RW1C
@@ -202,8 +207,10 @@ ring.
      - FIRST_ERROR
      - RW
      - [31] valid, [11:8] kind, [7:0] wave number. Captures the first error
-       while not valid; any write clears it. In one cycle an ingress error
-       wins over an allocator error, which wins over CLOSED
+       while not valid; any write clears it. Errors are ranked by the cycle
+       in which they are raised; an allocator error is raised when its wave
+       is allocated, a few cycles after its header. In one cycle an ingress
+       error wins over an allocator error, which wins over CLOSED
    * - ``0x007``
      - OVERFLOW
      - RW1C
@@ -216,11 +223,12 @@ ring.
      - CLOSE_INFO
      - RO
      - [31] valid, [30] header had arrived, [23:16] received mask,
-       [14:8] count, [4:0] buffer
+       [14:8] count, [4:0] buffer; count and buffer 0 without a header
    * - ``0x00A``
      - CLOSE_ADDR_LO
      - RO
-     - byte address [31:0] of the closed wave (0 without a header)
+     - byte address [31:0] of the closed wave (0 without a header; free
+       for a wave with a BUFFER error)
    * - ``0x00B``
      - CLOSE_ADDR_HI
      - RO
@@ -228,7 +236,8 @@ ring.
    * - ``0x010`` to ``0x015``
      - EVENT_*
      - RW
-     - wrapping event counters: beats accepted, beats dropped, ingress stall
+     - wrapping event counters: beats accepted (passed every check, COUNT
+       headers included), beats dropped (failed a check), ingress stall
        cycles (``ab_valid`` high, ``ab_ready`` low), waves retired, L2
        writes, L2 stall cycles (``l2_valid`` high, ``l2_ready`` low). A write
        sets the value
@@ -277,7 +286,8 @@ The node sits on a daisy-chained ring of valid/ready links clocked by
    * - [31:0]
      - write data, or read data in a response (0 in a write response)
 
-A flit whose destination is not ``ring_node_id`` is forwarded unchanged, and
+A flit whose destination is not ``ring_node_id`` is forwarded unchanged and
+in order, and
 so is any response flit, because the node issues no requests. A request for
 this node is held, crossed to the core, and answered with one response flit
 to the request's source, from ``ring_node_id``, with the address copied. The

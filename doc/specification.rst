@@ -144,7 +144,7 @@ fails names the error and drops the beat, so nothing of it is written:
 
 The first beat that reaches a free slot is the wave's header, whatever its
 index, and stores the tags. A header with a count above 64 raises kind 5
-(COUNT) and the wave is kept as a wave with no records, so its number still
+(COUNT) and the wave is kept as a wave of count 0, so its number still
 retires. Kinds 6 (BUFFER) and 7 (ORDER) come from the allocator, and the
 close command raises kind 8 (CLOSED) as well.
 
@@ -223,7 +223,8 @@ that cycle. After the loop, pipelined:
 
 The word address and kept count go into the allocation table, indexed by
 ``wave_seq[3:0]``. The allocator also compares each wave's draw and primitive
-numbers with those of the wave allocated before it and raises kind 7 (ORDER)
+numbers with those of the wave allocated before it (a wave closed without a
+header is skipped) and raises kind 7 (ORDER)
 when the draw goes backwards, or the draw is equal and the primitive goes
 backwards. A 16-bit number ``b`` goes backwards from ``a`` when
 ``(b - a) mod 2^16 >= 2^15``. ORDER is a flag only.
@@ -325,9 +326,12 @@ one L2 write per beat. That covers waves that continue their buffer
 (consecutive waves of one draw share a buffer, so buffers change in wave
 order only at draw boundaries) and waves of 16 records or more. Small waves
 that alternate between buffers need up to two writes a beat, and the rate
-then falls towards one half: one-beat waves of eight records alternating
-between two buffers at word 4 need twelve writes for eight beats (0.67 beats
-per cycle). We accept this limit because a set of open lines for it would add
+then falls towards one half. With one L2 write a cycle, the rate can never
+pass beats over writes: one-beat waves of eight records alternating between
+two buffers at word 4 need twelve writes for eight beats (at most 2/3 beat
+per cycle), and seven-record waves each to another buffer than the wave
+before start past word 9 in 6 of every 16 waves and need 22 writes for 16
+beats (at most 8/11, 0.727), over eight buffers or sixteen alike. We accept this limit because a set of open lines for it would add
 about 2,500 flops to the most congested unit and would help no draw that
 appends to one buffer.
 
@@ -550,7 +554,9 @@ ports that accept transfers (``ab_ready``, ``l2_valid``, ``ring_in_ready``,
 ``ring_out_valid``) are also gated by the raw reset port, so no transfer is
 taken in any cycle in which the reset is asserted. Every clock gate's enable
 is forced on while its domain is in reset, so that gated registers see the
-clock edges that clear them.
+clock edges that clear them, except the ring node's gates (on its request
+fields, its two queue entries and its output register): the registers
+behind them have no reset, and the valid bits that qualify them are reset.
 
 A core reset alone clears every core register, the buffer registers included
 (all buffers disabled), and holds ``ab_ready`` and ``l2_valid`` low. The one
