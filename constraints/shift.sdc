@@ -8,8 +8,8 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# Scan enable held high, so only the chains and the clock gates forced open
-# are timed
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so that its own paths to the SE pins and the
+# clock gate test enables are timed against its budgets, together with the
+# chains (scan_en high) and the capture paths (scan_en low)
 
 source constraints/harbinger_oau.sdc

@@ -613,7 +613,9 @@ between each chain's ends are stitched again in the order of the tree
 (Scan order, below). Chains 0 to 6 hold ``core_clk`` flops and
 chain 7 the ``ring_clk`` flops, so no chain crosses a clock. The scan flops
 have only an inverted output, so the chains invert. The ``shift`` mode runs
-both clocks at 10 ns with ``scan_en`` high.
+both clocks at 10 ns with ``scan_en`` free, so that shift, capture and
+``scan_en``'s own paths to the SE pins and the gates' test enables are
+timed, each side of ``scan_en`` against the budget of its own clock.
 
 Scan order
 ~~~~~~~~~~

@@ -59,10 +59,10 @@ repair_timing -setup -setup_margin 0 -repair_tns 10 -max_iterations 800 -verbose
 detailed_placement
 
 # Hold runs twice: on the functional paths with scan_en held low, then with
-# scan_en free, which adds the shift paths. Held high, scan_en would stop
-# every rising edge at the clock gates in this timer and leave the gated
-# registers untimed. Sign-off times scan_en only as a constant in both
-# modes, so its own paths to the SE pins are left out of the repair.
+# scan_en free, as in sign-off's shift mode, which adds the shift paths and
+# scan_en's own paths to the SE pins and clock gate test enables. Held high,
+# scan_en would stop every rising edge at the clock gates in this timer and
+# leave the gated registers untimed.
 # Most endpoints are scan inputs fed straight from the previous flop. With a
 # margin of 20 ps, 15,657 of them failed, by 7 ps on average, and the repair
 # stopped at the buffer limit (RSZ-0060) after 16,746 buffers. The margin is
@@ -73,7 +73,6 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_iterations 2500 -verbose
 unset_case_analysis [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_iterations 2500 -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 read_sdc $::env(ROUTE_SDC)

@@ -100,17 +100,14 @@ proc repair_setup_keeping_hold {margin} {
   }
 }
 
-# Hold in both modes
-# scan_en is held low for the functional paths and left free for the
-# shift paths. Held high it would stop every rising edge at the clock gates
-# in this timer and leave the gated registers untimed. A hold cell may not
-# take setup below the given margin.
+# Hold in both modes (scan_mode in flow/eco_report.tcl). A hold cell may
+# not take setup below the given margin.
 proc repair_hold_both_modes {margin setup_margin} {
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 2 -max_iterations 400
-  set_case_analysis 1 [get_ports scan_en]
-  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 2 -max_iterations 400
-  set_case_analysis 0 [get_ports scan_en]
+  foreach mode {func shift} {
+    scan_mode $mode
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 2 -max_iterations 400
+  }
+  scan_mode func
 }
 
 # Routed wires over the slew limit
@@ -123,9 +120,17 @@ proc repair_hold_both_modes {margin setup_margin} {
 # wire on the driver: in full run 10 port ab_data[225] then drove 101 um to
 # its new buffer (611 ps at its input at SS), and place6623, a BUFx2, 72 um
 # (442 ps).
+# Sign-off extracts the layout afresh, and the round's own route moves
+# wires: after full run 16 it read 320.6 ps at two loads of net11164, where
+# the Liberty limit is 320 ps and no round had split that net. Every net
+# within 5% of the limit is therefore split too: the design-wide limit set
+# here (304 ps) is below every cell's Liberty limit (320 ps) and above the
+# SRAMs' (227 ps), and it stays for the rest of the round, which only makes
+# the repairs after it more careful.
 proc split_slow_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set_max_transition 304 [current_design]
   sta::redirect_string_begin
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]
@@ -244,10 +249,11 @@ if {$round == 1} {
     }
   }
 
-  hold_sweeps func $hold_margin 4
-  set_case_analysis 1 [get_ports scan_en]
-  hold_sweeps shift $hold_margin 4
-  set_case_analysis 0 [get_ports scan_en]
+  foreach mode {func shift} {
+    scan_mode $mode
+    hold_sweeps $mode $hold_margin 4
+  }
+  scan_mode func
 
   # Hold by endpoint
   # What the sweeps leave gets a chain of delay cells right at the
@@ -289,8 +295,8 @@ if {$round == 1} {
       set widest [expr {max($widest, $offset)}]
     }
   }
-  foreach {mode scan} {func 0 shift 1} {
-    set_case_analysis $scan [get_ports scan_en]
+  foreach mode {func shift} {
+    scan_mode $mode
     set endpoints {}
     foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
                     -slack_max [expr {$hold_margin + $widest}]] {
@@ -325,7 +331,7 @@ if {$round == 1} {
     }
     puts "eco: $mode, $repaired endpoints given delay cells, $chain_count cells so far"
   }
-  set_case_analysis 0 [get_ports scan_en]
+  scan_mode func
 
   # Setup that the hold cells cost
   # Buffer removal stays off, since it would take out the hold cells.

@@ -1,12 +1,26 @@
 # ECO: slack of each mode and corner, shared by the repair and route sessions
 
+# The two modes in this session's functional SDC
+# The functional mode holds scan_en low. The shift mode leaves it free, as
+# sign-off's shift mode does, so that the chains, the capture paths and
+# scan_en's own paths to the SE pins and clock gate test enables are timed
+# together. Held high, scan_en would stop every rising edge at the clock
+# gates in this timer and leave the gated registers untimed.
+proc scan_mode {mode} {
+  if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 # Worst slack of each corner and mode, and the hold endpoints under 10 ps
-# The shift line is timed at the functional period, since only scan_en
-# changes here, so its setup figure is stricter than the mode's own. A
-# search frees the paths of the one before, so each slack is read at once.
+# The shift line is timed at the functional period, so its setup figure is
+# stricter than the mode's own. A search frees the paths of the one before,
+# so each slack is read at once.
 proc report_modes {stage} {
-  foreach {mode scan} {func 0 shift 1} {
-    set_case_analysis $scan [get_ports scan_en]
+  foreach mode {func shift} {
+    scan_mode $mode
     foreach corner {slow fast} {
       set line [format "%s: %-5s %-4s" $stage $mode $corner]
       foreach {check delay} {setup max hold min} {
@@ -19,5 +33,5 @@ proc report_modes {stage} {
       puts $line
     }
   }
-  set_case_analysis 0 [get_ports scan_en]
+  scan_mode func
 }

@@ -25,7 +25,7 @@ CHECK_OPENROAD := openroad -exit -no_init -threads 1
 .PHONY: check-scan-shift-swapped check-scan-shift-bypass check-reset-x-bad
 
 CHECK_LIST := check-stack-gds check-strap-share check-slvt check-floorplan-final check-layers check-pad-sources \
-  check-scan-shift check-reset-x check-reset-x-netlist check-views clock-report
+  check-scan-shift check-reset-x check-reset-x-netlist check-views clock-report scan-en-settle
 
 # Every check runs, and the target fails at the end if any of them failed
 checks:
@@ -38,7 +38,7 @@ checks:
 
 checks-bad-inputs: check-stack-gds-bad check-strap-share-bad check-slvt-bad check-floorplan-bad check-layers-bad \
   check-pad-sources-bad check-scan-shift-swapped check-scan-shift-bypass check-reset-x-bad check-views-bad \
-  clock-report-bad cells-bad-input
+  clock-report-bad cells-bad-input scan-en-settle-bad
 
 # Stack
 check-stack-gds:

@@ -155,3 +155,26 @@ check-views-bad: check-views-top-bad $(VIEWS_CHECK)/ports.txt
 	! $(MAKE) --no-print-directory check-views-pins CHECK_VIEWS_LEF=$(VIEWS_CHECK)/swapped.lef > $(VIEWS_CHECK)/bad.log 2>&1
 	grep -q 'south edge position 12 holds ab_data\[11\], the pin-order file has ab_data\[10\]' $(VIEWS_CHECK)/bad.log
 	@echo "check-views-bad: failed on the swapped pins, as it must"
+
+# scan_en settle window for the tester, at the slow and fast corners
+SETTLE_OUT ?= $(VIEWS)/settle
+.PHONY: scan-en-settle
+scan-en-settle: $(SETTLE_OUT)/scan_en_settle_SS.rpt $(SETTLE_OUT)/scan_en_settle_FF.rpt
+	cat $^
+
+$(SETTLE_OUT)/scan_en_settle_%.rpt: scripts/scan_en_settle.tcl $(VIEWS_ODB) $(VIEWS_SPEF_SLOW) $(VIEWS_SPEF_FAST) $(VIEWS_SDC_FILES)
+	@mkdir -p $(@D)
+	SETTLE_ODB=$(VIEWS_ODB) SETTLE_SPEF=$(VIEWS_SPEF_$*) SETTLE_SDC=$(VIEWS_SDC_SHIFT) SETTLE_CORNER=$* SETTLE_PLATFORM=$(VIEWS_PLATFORM) \
+	  SETTLE_OUT=$@.new openroad -threads 1 -exit -no_init scripts/scan_en_settle.tcl > $(SETTLE_OUT)/scan_en_settle_$*.log 2>&1 \
+	  || { tail -5 $(SETTLE_OUT)/scan_en_settle_$*.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+# The functional SDC holds scan_en at 0, so no SE pin has a path from it
+.PHONY: scan-en-settle-bad
+scan-en-settle-bad: scripts/scan_en_settle.tcl $(VIEWS_ODB) $(VIEWS_SPEF_SLOW)
+	@mkdir -p $(SETTLE_OUT)
+	! SETTLE_ODB=$(VIEWS_ODB) SETTLE_SPEF=$(VIEWS_SPEF_SS) SETTLE_SDC=$(VIEWS_SDC_FUNC) SETTLE_CORNER=SS \
+	  SETTLE_PLATFORM=$(VIEWS_PLATFORM) SETTLE_OUT=$(SETTLE_OUT)/bad.rpt \
+	  openroad -threads 1 -exit -no_init scripts/scan_en_settle.tcl > $(SETTLE_OUT)/bad.log 2>&1
+	grep -q 'settle: FAIL' $(SETTLE_OUT)/bad.log
+	@echo "scan-en-settle-bad: failed with scan_en held at 0, as it must"

@@ -472,7 +472,8 @@ module oau_allocator #(
       end
     end
 
-    group_overflow = clip_buffer_live && (offset[4] > {1'b0, clip_size});
+    // A group drops records only when it carries some and its end lies past the size
+    group_overflow = clip_buffer_live && (clip_total != 9'd0) && (offset[4] > {1'b0, clip_size});
   end
 
   assign clip_base_offset = clip_base + 46'(clip_counter);

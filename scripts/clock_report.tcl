@@ -48,13 +48,9 @@ read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc $sdc
 
-# With scan_en held high this timer passes no rising edge through a clock
-# gate, so the gated registers of the shift mode would have no arrival.
-# The gates are open in that mode, so scan_en is freed here, and the tree
-# is timed as it clocks the chains.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
+# The shift mode's SDC leaves scan_en free, so the gated registers have
+# their arrivals in both modes (held high, scan_en would let this timer
+# pass no rising edge through a clock gate).
 read_spef $::env(CLOCK_SPEF)
 
 # The SDC's OCV derates are taken off, so that the arrivals are the tree's

@@ -1363,6 +1363,28 @@ module harbinger_oau_tb;
     check_reg(counter_addr(2), "waves past the size");
     reg_write(REG_OVERFLOW, 32'h0000_0004);
 
+    // Past the size, a wave that carries no records drops none and raises no overflow: a wave
+    // of count 0, a header with a count above 64, and a wave closed before its header arrived,
+    // which names no buffer.
+    s = next_seq++;
+    push_wave(make_wave(s, 5'd2, 0), 1);
+    malformed_check("empty wave past the size");
+    s = next_seq++;
+    wave = make_wave(s, 5'd2, 72);
+    push_beat(s, wave.draw, 0, 2, 72, 0, 1);
+    malformed_check("count above 64 past the size");
+    reg_write(size_addr(0), 32'd10);
+    reg_write(counter_addr(0), 32'd500);
+    s = next_seq;
+    for (int n = 1; n <= 3; n++) push_wave(make_wave(8'(s + n), 5'd1, 9), 1);
+    next_seq = 8'(s + 4);
+    wait_sent(2000, "missing wave past buffer 0's size");
+    wait_cycles(200);
+    reg_write(REG_COMMAND, {16'd0, s, 8'd1});
+    malformed_check("missing wave past buffer 0's size");
+    reg_write(size_addr(0), 32'h0010_0000);
+    reg_write(counter_addr(0), 32'd0);
+
     // registers past NUM_BUFFERS and unused addresses
     check_reg(base_lo_addr(NUM_BUFFERS), "buffer past NUM_BUFFERS");
     check_reg(counter_addr(NUM_BUFFERS - 1), "last buffer");
