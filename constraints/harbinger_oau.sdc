@@ -70,17 +70,11 @@ set ring_control_inputs [get_ports {ring_rst_n scan_in[7]}]
 set_input_delay {*}$ring_outside -max 4000 $ring_control_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_control_inputs
 
-# Scan enable reaches the ring chain and its clock gates too
-set_input_delay {*}$ring_outside -add_delay -max 4000 [get_ports scan_en]
-set_input_delay {*}$ring_outside -add_delay -min 0 [get_ports scan_en]
-
-# Each of the two scan_en budgets binds the SE pins and clock gate test
-# enables of its own clock only: the ring side's 4 ns says nothing of the
-# core registers, nor the core side's 250 ps of the ring's. In the shift
-# mode, where scan_en is timed, these two remove the pairing of one clock's
-# input delay with the other clock's registers.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Scan enable has the core side's budget only. It reaches the ring chain and
+# the ring node's clock gates as well, and those paths are a crossing like
+# any other from core_clk to ring_clk, bound below to one core period. A
+# second budget against ring_clk would add a path from a 4 ns input delay
+# to the core registers, which no bound of one core period can meet.
 
 set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]

@@ -9,7 +9,7 @@ set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # Scan enable is left free, so that its own paths to the SE pins and the
-# clock gate test enables are timed against its budgets, together with the
+# clock gate test enables are timed against its budget, together with the
 # chains (scan_en high) and the capture paths (scan_en low)
 
 source constraints/harbinger_oau.sdc
