@@ -304,7 +304,7 @@ the arrival. For example, the register's late arrival from the pin at SS is
      - out
      - 250
      - 0
-   * - ``ring_rst_n``, ``scan_en``, ``scan_in[7]``
+   * - ``ring_rst_n``, ``scan_in[7]``
      - ``ring_clk``
      - in
      - 4,000
@@ -319,8 +319,14 @@ The beat bus, L2 write, ready and ring budgets are the specification's. It
 gives none for the resets and scan, so the constraints give the core side a
 fifth of the core period (250 ps), because ``core_rst_n`` also gates
 ``ab_ready`` and ``l2_valid`` on their way out, and the ring side the ring
-budget. ``scan_en`` reaches both domains and has a budget in each. The same
-budgets apply in the ``shift`` mode. Every input is assumed to be driven by
+budget. ``scan_en`` reaches both domains but has the core side's budget
+only: its paths to the ring chain and the ring node's clock gates are a
+crossing, bound to 1.25 ns from the ``core_clk`` edge (clock latency
+aside) like every path from ``core_clk`` to ``ring_clk``, with no hold
+check. A budget against ``ring_clk`` as well would put its 4 ns input
+delay on the paths to the core registers, which that bound cannot meet.
+The same budgets apply in the ``shift`` mode, where ``scan_en`` changes
+and is timed. Every input is assumed to be driven by
 a ``BUFx4_ASAP7_75t_L`` and every output to see 2 fF. A weaker driver or a
 larger load at the top must be timed again with the models.
 
@@ -394,11 +400,52 @@ shifted in, and the chain list marks it ``inverted``. The cell before
 and an inverter after an odd one, so ``scan_out`` returns the bits in the
 order and polarity in which they were shifted in.
 
-In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is high.
-``scan_en`` drives the test enable of every clock gate as well, so the gated
-registers shift. The constraints have no other test mode. Both modes hold
-``scan_en`` at a constant, so its own changes are not timed, and the tester
-must let it settle before the first clock edge after a change.
+In the ``shift`` mode both clocks run at 10 ns and ``scan_en`` is free, so
+shift (``scan_en`` high), capture (low) and ``scan_en``'s own paths to
+every SE pin and clock gate test enable are timed at the slow and fast
+corners. ``scan_en`` drives the test enable of every clock gate as well, so
+the gated registers shift. The constraints have no other test mode; the
+``func`` mode holds ``scan_en`` at 0.
+
+``make scan-en-settle`` gives the tester the window around each clock's
+edge at its port in which ``scan_en`` must not change, measured with the
+budget taken out, and fails if any SE pin or test enable has no timed path
+from ``scan_en``. No layout with these constraints has been finished yet,
+so the window below is an estimate from full run 17's tree stage
+(placement parasitics, before routing and the ECO):
+
+.. list-table:: ``scan_en`` settle window, full run 17 tree stage (estimate)
+   :header-rows: 1
+
+   * - Clock edge at the port
+     - Corner
+     - Stable from, before the edge
+     - Stable until, after the edge
+     - SE pins and test enables
+   * - ``core_clk``
+     - SS
+     - 1,998 ps
+     - 342 ps
+     - 15,870
+   * - ``core_clk``
+     - FF
+     - 1,248 ps
+     - 235 ps
+     - 15,870
+   * - ``ring_clk``
+     - SS
+     - 1,081 ps
+     - none (may change up to 347 ps before the edge)
+     - 280
+   * - ``ring_clk``
+     - FF
+     - 752 ps
+     - none (may change up to 217 ps before the edge)
+     - 280
+
+``scan_en`` reaches its pins through a chain of 25 buffers that the
+electrical repair built (2.27 ns at SS to the last), which sets the
+first column; the second follows the clock's insertion delay.
 
 Power
 -----

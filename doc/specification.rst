@@ -615,7 +615,8 @@ chain 7 the ``ring_clk`` flops, so no chain crosses a clock. The scan flops
 have only an inverted output, so the chains invert. The ``shift`` mode runs
 both clocks at 10 ns with ``scan_en`` free, so that shift, capture and
 ``scan_en``'s own paths to the SE pins and the gates' test enables are
-timed, each side of ``scan_en`` against the budget of its own clock.
+timed. ``scan_en`` is timed against ``core_clk``; its paths into the ring
+domain are a crossing, bound to one core period like every other.
 
 Scan order
 ~~~~~~~~~~

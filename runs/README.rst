@@ -400,3 +400,15 @@ other files in this folder.
      - 0 (router), 0 beyond the stock rules (deck)
      - 12,276 cells + 5,618 SRAM (80,752 cells); 42.66 mW
      - clock_tree_release_1_2.rst
+   * - full run 17, the OVERFLOW change, ``scan_en`` free in the shift
+       mode, the ECO's slew split at 304 ps (``e017e56``)
+     - ``e017e56``, synthesised again (82,148 cells)
+     - global route; stopped by the stage's gate on two GCells over
+       capacity at the SRAM strip's lower edge
+     - -18.3 (global route, repaired)
+     - -0.21
+     - -10.3 (FF), global route
+     - 2 GCells (11 units before repair)
+     -
+     -
+     - closure_run17.rst

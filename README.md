@@ -33,9 +33,13 @@ release 1.1 until release 1.2 is signed off.
 **Release 1.0 is commit `9f707e3`**, the previous release, signed off in
 the same way (runs/release_1_0.rst). It is rebuilt from its own commit.
 
-**Release 1.2 is in progress and not signed off** (next section). Its flow
-is on main, so main no longer rebuilds release 1.1's layout: release 1.1
-is built from its commit `771b55f`.
+**Main is not signed off.** It carries release 1.2's clock network (in
+progress, next section) and, since `e017e56`, a change of the RTL and the
+constraints that no finished layout has yet (section Changes after the
+RTL freeze): the OVERFLOW flag no longer set by waves that drop no record,
+and `scan_en` timed in the `shift` mode. Release 1.1 has both faults.
+Main no longer rebuilds release 1.1's layout: release 1.1 is built from
+its commit `771b55f`.
 
 ## Release 1.2 (in progress)
 
@@ -84,6 +88,34 @@ the clock-pin slew at TT (118.7 ps) and the floorplan check's chain
 balance, which run 16 fixed; full run 15 routed run 14's tree with the
 route stage's fix.
 
+## Changes after the RTL freeze
+
+- The allocator set a buffer's OVERFLOW bit whenever its counter plus the
+  group's total lay past its size, so a wave of count 0, a header with a
+  count above 64, or a wave closed before its header arrived (which names
+  buffer 0) set it with no record dropped. The bit now also needs a
+  nonzero total (`rtl/oau_allocator.sv`). The testbench's `malformed` run
+  carries the three cases; it fails on the RTL before and passes after,
+  and the function checks of sign-off (lock, design, bench, coverage,
+  mutants) pass on it.
+- `scan_en` was held constant in both modes, so its budgets timed nothing.
+  The `shift` mode now leaves it free, so that its paths to every SE pin
+  and clock gate test enable are timed at SS and FF. It is timed against
+  `core_clk` (250 ps outside), and its paths into the ring domain are
+  bound as a crossing (1.25 ns, no hold check): a `ring_clk` budget as
+  well cannot be bound (runs/closure_run17.rst). The tree stage's and the
+  ECO's hold passes time the same mode. `make scan-en-settle` gives the
+  tester the window around each clock edge; the integration notes give it
+  from full run 17's tree stage, as an estimate.
+- The ECO splits every routed net within 5% of the slew limit, after full
+  run 16's sign-off read 320.6 ps at two loads of `net11164`.
+
+Full run 17 (runs/closure_run17.rst), the first build of the changed RTL
+from synthesis, stopped at the route stage's own gate: two GCells at the
+SRAM strip's lower edge stayed over capacity after global routing (setup
+-18.3 ps and hold -10.3 ps at global route). No layout, view, sign-off
+figure or record comes from these changes yet.
+
 ## Release 1.1
 
 Release 1.1 takes hold at every corner to 10 ps, so that a shader-engine
@@ -122,9 +154,12 @@ the layout was closed; the release run built it again.
 
 ## RTL freeze
 
-The RTL is frozen at commit `1488805` (`rtl/` is unchanged since). Its
-synthesis has 81,874 cells and 10,647.0 um2 of standard cells, and the
-eight SRAMs take 5,617.9 um2. At 50% utilization and 2:1 that gives a core
+The RTL was frozen at commit `1488805`, and `rtl/` is unchanged since but
+for the OVERFLOW change of `e017e56`, which three failing testbench cases
+called for (section above). The frozen RTL's synthesis has 81,874 cells
+and 10,647.0 um2 of standard cells, and the eight SRAMs take 5,617.9 um2;
+the changed RTL's has 82,148 cells with the SRAMs and 16,179.8 um2 in all
+(full run 17). At 50% utilization and 2:1 that gives a core
 of 255.096 x 127.710 um inside a die of 259.416 x 132.030 um (2.16 um
 margin), fixed in `flow/floorplan.tcl` and, as the die area, in the locked
 limits. A later RTL change needs a reason from a report, a review or a
@@ -219,8 +254,34 @@ Release 1.2, open:
 - scan-only hold buffers rose to 956 in full run 14 (release 1.1: 452);
   run 16's count is not yet taken.
 
+Changes after the RTL freeze, closed: the OVERFLOW change in the RTL with
+the testbench's three cases (function checks of sign-off pass), the
+`shift` mode's constraints that time `scan_en` (early sign-off and
+crossings pass on full run 17's placement and tree), the settle-window
+script with its bad input, and the documents' missing rules: throughput
+ceilings for small alternating waves (2/3 and 8/11 beats per cycle, from
+the writes each case needs), the ring node's gates as the exception to
+enables forced on in reset, and the rules for `ab_retire_seq_valid`, the
+event counters, COUNT waves, unnamed register bits, CLOSE_INFO and
+CLOSE_ADDR, ORDER, ring flit order, STATUS idle and FIRST_ERROR.
+
+Changes after the RTL freeze, open:
+- the route stage's gate stops full run 17 on two GCells at the SRAM
+  strip's lower edge, for a cause not yet traced;
+- the detailed route, ECO, views, sign-off and record of the changed RTL
+  and constraints, and the `scan_en` settle window on a finished layout;
+- `scan_en` reaches its 16,150 pins through a chain of 25 buffers that
+  the electrical repair built (2.27 ns at SS at the tree stage), not a
+  tree;
+- `scan_en`'s paths into the ring domain have a crossing's bound and no
+  hold check; the settle window gives their hold against `ring_clk`.
+
 Open in release 1.1 (none of these is a sign-off miss; release 1.2's flow
 takes up the second and the fourth):
+- its RTL sets OVERFLOW for waves that drop no record, and its
+  constraints hold `scan_en` constant in both modes, so the `scan_en`
+  budgets that its integration notes state are timed nowhere; both are
+  changed on main and not yet laid out;
 - a stopped detailed route names only the first pin without access that
   its router met, so the ECO's second round took five sessions, four of
   them stopped after 4 to 7 minutes each in the release run;
@@ -275,6 +336,7 @@ into `build/`.
 | `make checks`, `make checks-bad-inputs` | the project's own checks on the final layout, and each check on its bad input |
 | `make clock-report`, `make cells`, `make pictures` | clock tree figures at each corner and mode, cell composition, the pictures in runs/ |
 | `make clock-power` | the clock network's power at the workload by kind of cell, with the gates' enable rates from the workload run on RTL (part of `make signoff`) |
+| `make scan-en-settle` | the window around each clock's edge at its port in which `scan_en` must not change, at SS and FF, on the final layout; fails if an SE pin or test enable has no path from `scan_en` (part of `make checks`) |
 | `make scan-hops` | scan hops by where their two leaves part in the clock tree, with their hold at FF and their length, on the final layout |
 
 ## Documents
