@@ -93,9 +93,12 @@ puts "route: [llength $bar_blockages] M5 blockages on the grid bars over the SRA
 # Global route
 # We let it finish with overflow so that the congestion report and map are
 # written, and stop below if any is left. The router writes the report only
-# when it finds congestion, so an old one goes first.
+# when it finds congestion, so an old one goes first. On full run 17's
+# placement 30 congestion iterations left 11 units of overflow at the SRAM
+# strip's lower edge, and the router reached none at its 64th: the limit is
+# 100.
 file delete $results/5_route.congestion.rpt
-global_route -congestion_iterations 30 -congestion_report_file $results/5_route.congestion.rpt \
+global_route -congestion_iterations 100 -congestion_report_file $results/5_route.congestion.rpt \
   -allow_congestion -verbose
 foreach blockage $bar_blockages {
   odb::dbObstruction_destroy $blockage

@@ -412,3 +412,14 @@ other files in this folder.
      -
      -
      - closure_run17.rst
+   * - full run 17's tree stage, route stage again with 100 congestion
+       iterations (``flow/route.tcl`` after ``0645a05``)
+     - ``e017e56``, synthesised again (82,148 cells)
+     - global route; gate passed
+     - +1.1 (global route, repaired)
+     -
+     - -4.4 (FF), global route
+     - 0 (no overflow from the 64th iteration)
+     -
+     -
+     - closure_run17.rst

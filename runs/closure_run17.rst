@@ -66,6 +66,28 @@ run 16 (the same flow, the RTL before the change) passed this gate; the
 placement here differs, since the netlist was synthesised again. Not yet
 done: the cause, and a fix that holds for any placement.
 
+The global route again, with 100 congestion iterations
+------------------------------------------------------
+
+The route stage was run again by hand on this run's tree-stage database,
+with only ``-congestion_iterations 100`` in place of 30 (the SDC of
+``01c521c``, whose changes touch ``scan_en`` only, held at 0 in this
+stage). The router's overflow fell to 0 at its 64th iteration, and the
+stage's gate passed::
+
+    M3              992594        512821           51.66%             0 /  0 /  0
+    M5              785335        205411           26.16%             0 /  0 /  0
+    Total          3552294       1665507           46.89%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1161772 um
+    [INFO GRT-0303] Global routing runtime = 01:19:08
+    global route, repaired: slow  setup 1.1 ps  hold 22.6 ps
+    global route, repaired: fast  setup 221.6 ps  hold -4.4 ps
+    route: 0 congested gcells after repair, slow-corner setup 1.1 ps
+
+The flow's limit is now 100 (``flow/route.tcl``). The runtime includes a
+CI run on the same machine; the detailed route and the ECO of this
+database were not run.
+
 Constraints: the early sign-off
 -------------------------------
 
@@ -127,6 +149,6 @@ functional SDC the script failed, as it must: no path from ``scan_en``,
 Open
 ----
 
-The route stage's overflow gate on this placement, the detailed route,
-the ECO, sign-off of the changed RTL and constraints, and the settle window
+A full run of the committed flow from synthesis (the route stage with the
+new limit), the detailed route, the ECO, sign-off of the changed RTL and constraints, and the settle window
 on a finished layout.

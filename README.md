@@ -113,7 +113,8 @@ route stage's fix.
 Full run 17 (runs/closure_run17.rst), the first build of the changed RTL
 from synthesis, stopped at the route stage's own gate: two GCells at the
 SRAM strip's lower edge stayed over capacity after global routing (setup
--18.3 ps and hold -10.3 ps at global route). No layout, view, sign-off
+-18.3 ps and hold -10.3 ps at global route); run again by hand with 100
+congestion iterations, the route stage passed its gate. No layout, view, sign-off
 figure or record comes from these changes yet.
 
 ## Release 1.1
@@ -266,8 +267,11 @@ event counters, COUNT waves, unnamed register bits, CLOSE_INFO and
 CLOSE_ADDR, ORDER, ring flit order, STATUS idle and FIRST_ERROR.
 
 Changes after the RTL freeze, open:
-- the route stage's gate stops full run 17 on two GCells at the SRAM
-  strip's lower edge, for a cause not yet traced;
+- the route stage's gate stopped full run 17 on two GCells at the SRAM
+  strip's lower edge after 30 congestion iterations; with 100 (now the
+  flow's limit) the router reached no overflow at its 64th and the gate
+  passed (setup +1.1 ps at global route), but no run of the committed
+  flow has gone past global routing;
 - the detailed route, ECO, views, sign-off and record of the changed RTL
   and constraints, and the `scan_en` settle window on a finished layout;
 - `scan_en` reaches its 16,150 pins through a chain of 25 buffers that
