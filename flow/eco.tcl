@@ -50,6 +50,9 @@ foreach corner {slow fast} {
 set_propagated_clock [all_clocks]
 
 source [file dirname [info script]]/eco_report.tcl
+# Nets whose pins an edit below moves to another net, routed again with the
+# changed ones
+set rewired_nets [dict create]
 report_modes "eco round $round before"
 report_check_types -max_slew -max_capacitance -violators
 
@@ -187,6 +190,104 @@ proc split_slow_nets {} {
     puts "eco: $net_name, $count loads over the slew limit given a buffer at $location um"
   }
   puts "eco: [dict size $slow_loads] nets over the slew limit split"
+}
+
+# scan_en into the ring domain: a branch of its own
+# scan_en's paths into the ring registers are a crossing, bounded to 1.25 ns
+# from the mean core register clock arrival (the reference of its input
+# delay) to the SE pin or clock gate test enable. The electrical repair
+# strings scan_en's loads on one chain of buffers, and the ring registers,
+# in the corner furthest up the chain, hang near its end: full run 18's
+# detailed route read -289.9 ps there at SS in the shift mode, 808 ps from
+# the port to u_ring_node.request_source[4]. They get a branch of their own
+# from the port buffer: a trunk buffer at their centre and a leaf buffer for
+# each group of at most 64 of them, grouped along x. The nets that lose
+# those pins are routed again (rewired_nets).
+proc scan_en_ring_branch {} {
+  global rewired_nets
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  scan_mode shift
+  set paths [find_timing_paths -from [get_ports scan_en] -to [get_clocks ring_clk] -path_delay max \
+               -group_path_count 100000 -endpoint_path_count 1]
+  # A search frees the paths of the one before, so each is read at once
+  set worst 1e30
+  set loads {}
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+    set pin [get_property $path endpoint]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list $x $y [get_full_name $pin] $iterm]
+  }
+  set count [llength $loads]
+  if {$count == 0} {
+    error "eco: scan_en reaches no ring register"
+  }
+  puts [format "eco: scan_en to the ring domain, %d pins, worst %.1f ps before" $count $worst]
+  # The port buffer drives the trunk
+  set port_net [[$block findBTerm scan_en] getNet]
+  set port_buffer {}
+  foreach iterm [$port_net getITerms] {
+    lappend port_buffer [$iterm getInst]
+  }
+  if {[llength $port_buffer] != 1} {
+    error "eco: scan_en drives [llength $port_buffer] cells, not one port buffer"
+  }
+  set source_net [[[lindex $port_buffer 0] findITerm Y] getNet]
+  set loads [lsort -integer -index 0 $loads]
+  set groups [expr {($count + 63) / 64}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 0]
+    incr sum_y [lindex $load 1]
+  }
+  set trunk_net [new_buffer eco_scan_en_ring BUFx24_ASAP7_75t_R $source_net \
+                   [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set gx 0
+    set gy 0
+    foreach load $members {
+      incr gx [lindex $load 0]
+      incr gy [lindex $load 1]
+    }
+    set leaf_net [new_buffer eco_scan_en_ring_$group BUFx12f_ASAP7_75t_R $trunk_net \
+                    [expr {$gx / [llength $members]}] [expr {$gy / [llength $members]}]]
+    foreach load $members {
+      set iterm [lindex $load 3]
+      dict set rewired_nets [[$iterm getNet] getName] 1
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+  }
+  set worst 1e30
+  set reached 0
+  foreach path [find_timing_paths -from [get_ports scan_en] -to [get_clocks ring_clk] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+    incr reached
+  }
+  puts [format "eco: scan_en to the ring domain, %d groups, %d pins, worst %.1f ps after, its new wires not yet estimated" $groups $reached $worst]
+  if {$reached != $count} {
+    error "eco: scan_en reaches $reached ring pins after the branch, $count before"
+  }
+  scan_mode func
+}
+
+# A buffer named NAME of MASTER at (X, Y) in database units, its input on
+# INPUT_NET; it returns its output net, named NAME_net
+proc new_buffer {name master input_net x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output_net
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $output_net
 }
 
 # Round 1: slew, hold, setup on the route stage's extraction
@@ -347,8 +448,8 @@ if {$round == 2} {
   repair_hold_both_modes $hold_margin 0
 }
 
-# Round 3: routed wires still over the slew limit, setup with margin, and
-# hold last
+# Round 3: scan_en's branch into the ring domain, routed wires still over
+# the slew limit, setup with margin, and hold last
 # Sign-off reads some paths a few picoseconds worse than this session, which
 # among other things takes the input delays from another register near the
 # mean clock arrival: after the third round of full run 9 this session read
@@ -411,6 +512,10 @@ if {$round == 3} {
     puts "eco: $name, shorted to a supply, given a buffer at its $count loads"
   }
 
+  # scan_en's branch into the ring domain, built once on the netlist that
+  # the rounds before have repaired, so that no later repair_design takes
+  # its loads back onto the chain
+  scan_en_ring_branch
   unset_case_analysis [get_ports scan_en]
   split_slow_nets
   set_case_analysis 0 [get_ports scan_en]
@@ -500,6 +605,13 @@ foreach inst $changed_insts {
   }
 }
 puts "eco round $round: $neighbours nets of neighbouring cells routed again"
+dict for {name unused} $rewired_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && ![dict exists $changed_nets $name]} {
+    dict set changed_nets $name $net
+  }
+}
+puts "eco round $round: [dict size $rewired_nets] nets that lost pins to another net routed again"
 
 # Nets of the violations that the route before left
 # The route stage can stop with a few: full run 10 left one M5 short of
