@@ -321,9 +321,10 @@ fifth of the core period (250 ps), because ``core_rst_n`` also gates
 ``ab_ready`` and ``l2_valid`` on their way out, and the ring side the ring
 budget. ``scan_en`` reaches both domains but has the core side's budget
 only: its paths to the ring chain and the ring node's clock gates are a
-crossing, bound to 1.25 ns from the ``core_clk`` edge (clock latency
-aside) like every path from ``core_clk`` to ``ring_clk``, with no hold
-check. A budget against ``ring_clk`` as well would put its 4 ns input
+crossing, bound like every path from ``core_clk`` to ``ring_clk`` to
+1.25 ns, here counted from the mean ``core_clk`` arrival at the registers
+(the reference of its input delay) with the 250 ps budget in it, and with
+no hold check. A budget against ``ring_clk`` as well would put its 4 ns input
 delay on the paths to the core registers, which that bound cannot meet.
 The same budgets apply in the ``shift`` mode, where ``scan_en`` changes
 and is timed. Every input is assumed to be driven by
@@ -410,11 +411,9 @@ the gated registers shift. The constraints have no other test mode; the
 ``make scan-en-settle`` gives the tester the window around each clock's
 edge at its port in which ``scan_en`` must not change, measured with the
 budget taken out, and fails if any SE pin or test enable has no timed path
-from ``scan_en``. No layout with these constraints has been finished yet,
-so the window below is an estimate from full run 17's tree stage
-(placement parasitics, before routing and the ECO):
+from ``scan_en``. On the final layout of full run 18 it reached all 16,150:
 
-.. list-table:: ``scan_en`` settle window, full run 17 tree stage (estimate)
+.. list-table:: ``scan_en`` settle window, full run 18
    :header-rows: 1
 
    * - Clock edge at the port
@@ -424,28 +423,30 @@ so the window below is an estimate from full run 17's tree stage
      - SE pins and test enables
    * - ``core_clk``
      - SS
-     - 1,998 ps
-     - 342 ps
+     - 2,825 ps
+     - 310 ps
      - 15,870
    * - ``core_clk``
      - FF
-     - 1,248 ps
-     - 235 ps
+     - 2,139 ps
+     - 206 ps
      - 15,870
    * - ``ring_clk``
      - SS
-     - 1,081 ps
-     - none (may change up to 347 ps before the edge)
+     - 517 ps
+     - none (may change up to 29 ps before the edge)
      - 280
    * - ``ring_clk``
      - FF
-     - 752 ps
-     - none (may change up to 217 ps before the edge)
+     - 448 ps
+     - none (may change up to 19 ps before the edge)
      - 280
 
-``scan_en`` reaches its pins through a chain of 25 buffers that the
-electrical repair built (2.27 ns at SS to the last), which sets the
-first column; the second follows the clock's insertion delay.
+``scan_en`` reaches the core registers through a chain of buffers that the
+electrical repair built, which sets the first column for ``core_clk``; the
+ring registers and the ring node's clock gates hang on a branch of their
+own from the port buffer (a trunk and five leaf buffers). The second column
+follows each clock's insertion delay.
 
 Power
 -----

@@ -616,7 +616,9 @@ have only an inverted output, so the chains invert. The ``shift`` mode runs
 both clocks at 10 ns with ``scan_en`` free, so that shift, capture and
 ``scan_en``'s own paths to the SE pins and the gates' test enables are
 timed. ``scan_en`` is timed against ``core_clk``; its paths into the ring
-domain are a crossing, bound to one core period like every other.
+domain are a crossing, bound to one core period like every other, and
+reach the ring registers through a buffer branch of their own from the
+port buffer, built by the ECO.
 
 Scan order
 ~~~~~~~~~~

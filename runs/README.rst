@@ -423,3 +423,14 @@ other files in this folder.
      -
      -
      - closure_run17.rst
+   * - full run 18, the changed RTL and constraints laid out, the ECO's
+       ``scan_en`` branch into the ring domain (``1dfdd5d``)
+     - ``e017e56``, synthesised again (82,148 cells)
+     - sign-off: SIGNOFF PASS (record run)
+     - +16.2
+     - 0
+     - +14.3 (FF)
+     - 0 (from the 64th iteration)
+     - 0
+     - 12,323.6
+     - closure_run18.rst

@@ -155,7 +155,7 @@ set kinds {
   clock_other   {other cells on the clock network}
   hold          {hold buffers (hold*, eco_hold*)}
   repair_place  {repair buffers, placement (place*)}
-  repair_design {repair buffers, slew, load, routing (wire*, load*, eco_slew*, eco_short*)}
+  repair_design {repair buffers, slew, load, routing (wire*, load*, eco_slew*, eco_short*, eco_scan_en_ring*)}
   repair_setup  {repair cells, setup (rebuffer*, split*, clone*)}
   port          {port buffers (input*, output*)}
   scan_tail     {scan chain tails (scan_tail_*)}
@@ -197,6 +197,7 @@ proc classify {master name on_clock in_synthesis} {
     {^(eco_)?hold\d} { return hold }
     {^place\d} { return repair_place }
     {^(wire|load_slew|load|eco_slew|eco_short)\d} { return repair_design }
+    {^eco_scan_en_ring(_\d+)?$} { return repair_design }
     {^(rebuffer|split|clone)\d*$} { return repair_setup }
     {^(input|output)\d} { return port }
     {^scan_tail_\d} { return scan_tail }

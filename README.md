@@ -33,13 +33,22 @@ release 1.1 until release 1.2 is signed off.
 **Release 1.0 is commit `9f707e3`**, the previous release, signed off in
 the same way (runs/release_1_0.rst). It is rebuilt from its own commit.
 
-**Main is not signed off.** It carries release 1.2's clock network (in
-progress, next section) and, since `e017e56`, a change of the RTL and the
-constraints that no finished layout has yet (section Changes after the
-RTL freeze): the OVERFLOW flag no longer set by waves that drop no record,
-and `scan_en` timed in the `shift` mode. Release 1.1 has both faults.
-Main no longer rebuilds release 1.1's layout: release 1.1 is built from
-its commit `771b55f`.
+**Main's layout is signed off in the working build; it is not released.**
+Full run 18 (runs/closure_run18.rst) built the flow of `1dfdd5d` from
+synthesis to GDS: the RTL with the OVERFLOW change, the constraints that
+time `scan_en` in the `shift` mode (section Changes after the RTL freeze)
+and release 1.2's clock network. `signoff run --record` on its final
+layout, with its views committed, ended
+
+    SIGNOFF PASS harbinger_oau: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and wrote runs/signoff.csv. No release run from a clean
+checkout has been made of main, so release 1.1 stays the signed-off
+release and the target table below stays release 1.1's; full run 18's
+figures are in the release 1.2 table. The committed views and
+runs/signoff.csv are full run 18's. Release 1.1 has both faults that the
+changes after the RTL freeze mend, and is built from its own commit
+`771b55f`.
 
 ## Release 1.2 (in progress)
 
@@ -60,16 +69,16 @@ its global route and routes round every overflow (runs/route_sram_bars.rst).
 The goals of release 1.2 are `[[goal]]`s of signoff/harbinger_oau.toml;
 the other two rows are read from sign-off's report:
 
-| Figure | Bound | Release 1.1 | Full run 16 |
-|---|---|---|---|
-| Power at the workload, TT (`power_mw`, goal) | at most 43.5 mW | 45.987 mW | 42.662 mW |
-| Cell area (`cell_area_um2`, goal) | at most 12,500 um2 | 12,647.7 um2 | 12,276.1 um2 |
-| Hold at SS, TT, FF, both modes (`hold_slack_ns`, goal) | at least 10 ps | +38.7, +22.9, +14.3 ps | +34.9, +23.0, +13.6 ps |
-| Port skew of `core_clk` at SS, TT, FF (sign-off's items) | at most 35 ps at SS, 62.5 ps everywhere | 53.8, 49.9, 47.3 ps | 27.1, 21.0, 17.9 ps |
-| Clock-pin slew at TT | at most 60 ps | 35.9 ps | 48.8 ps |
-| Setup at SS, `func` and `shift` | at least 0 | +16.4, +958.5 ps | +14.5, +959.8 ps |
-| Clock network power (sign-off's clock figure) | near 6.5 mW | 8.98 mW | 5.64 mW |
-| Clock network by kind of cell | `make clock-power` | runs/clock_power_release_1_1.rpt | runs/clock_tree_release_1_2.rst |
+| Figure | Bound | Release 1.1 | Full run 16 | Full run 18 (main) |
+|---|---|---|---|---|
+| Power at the workload, TT (`power_mw`, goal) | at most 43.5 mW | 45.987 mW | 42.662 mW | 42.698 mW |
+| Cell area (`cell_area_um2`, goal) | at most 12,500 um2 | 12,647.7 um2 | 12,276.1 um2 | 12,323.6 um2 |
+| Hold at SS, TT, FF, both modes (`hold_slack_ns`, goal) | at least 10 ps | +38.7, +22.9, +14.3 ps | +34.9, +23.0, +13.6 ps | +34.1, +23.2, +14.3 ps |
+| Port skew of `core_clk` at SS, TT, FF (sign-off's items) | at most 35 ps at SS, 62.5 ps everywhere | 53.8, 49.9, 47.3 ps | 27.1, 21.0, 17.9 ps | 26.6, 21.0, 19.2 ps |
+| Clock-pin slew at TT | at most 60 ps | 35.9 ps | 48.8 ps | 47.6 ps |
+| Setup at SS, `func` and `shift` | at least 0 | +16.4, +958.5 ps | +14.5, +959.8 ps | +16.2, +299.2 ps (`scan_en` into the ring domain) |
+| Clock network power (sign-off's clock figure) | near 6.5 mW | 8.98 mW | 5.64 mW | 5.63 mW |
+| Clock network by kind of cell | `make clock-power` | runs/clock_power_release_1_1.rpt | runs/clock_tree_release_1_2.rst | `make clock-power` run, report not committed |
 
 Where it stands: full run 16 (runs/clock_tree_release_1_2.rst), `make
 THREADS=8 signoff` in the working build with the flow of `85d67b7`, built
@@ -88,34 +97,30 @@ the clock-pin slew at TT (118.7 ps) and the floorplan check's chain
 balance, which run 16 fixed; full run 15 routed run 14's tree with the
 route stage's fix.
 
+Full run 18, the same flow with the ECO's slew split at 5% below the limit
+and the changes after the RTL freeze, passed sign-off with the three goals
+met (above): its worst slew is 301.1 ps at SS and 298.6 ps at FF. What
+release 1.2 still lacks is listed under What is closed and what is open.
+
 ## Changes after the RTL freeze
 
-- The allocator set a buffer's OVERFLOW bit whenever its counter plus the
-  group's total lay past its size, so a wave of count 0, a header with a
-  count above 64, or a wave closed before its header arrived (which names
-  buffer 0) set it with no record dropped. The bit now also needs a
-  nonzero total (`rtl/oau_allocator.sv`). The testbench's `malformed` run
-  carries the three cases; it fails on the RTL before and passes after,
-  and the function checks of sign-off (lock, design, bench, coverage,
-  mutants) pass on it.
-- `scan_en` was held constant in both modes, so its budgets timed nothing.
-  The `shift` mode now leaves it free, so that its paths to every SE pin
-  and clock gate test enable are timed at SS and FF. It is timed against
-  `core_clk` (250 ps outside), and its paths into the ring domain are
-  bound as a crossing (1.25 ns, no hold check): a `ring_clk` budget as
-  well cannot be bound (runs/closure_run17.rst). The tree stage's and the
-  ECO's hold passes time the same mode. `make scan-en-settle` gives the
-  tester the window around each clock edge; the integration notes give it
-  from full run 17's tree stage, as an estimate.
-- The ECO splits every routed net within 5% of the slew limit, after full
-  run 16's sign-off read 320.6 ps at two loads of `net11164`.
+- The allocator sets a buffer's OVERFLOW bit only when a wave of the group
+  keeps fewer records than its count: the group's total is nonzero and
+  its end lies past the size (`rtl/oau_allocator.sv`). The testbench's
+  `malformed` run holds the cases of a wave of count 0, a header with a
+  count above 64 and a wave closed before its header arrived.
+- The `shift` mode leaves `scan_en` free, so that its paths to every SE
+  pin and clock gate test enable are timed at SS, TT and FF. It is timed
+  against `core_clk` (250 ps outside), and its paths into the ring domain
+  are bound as a crossing (1.25 ns, no hold check). The tree stage's and
+  the ECO's hold passes time the same mode, and the ECO's third round
+  gives the ring registers a `scan_en` branch of their own from the port
+  buffer. `make scan-en-settle` gives the tester the window around each
+  clock edge; the integration notes give it from full run 18.
+- The ECO splits every routed net within 5% of the slew limit.
 
-Full run 17 (runs/closure_run17.rst), the first build of the changed RTL
-from synthesis, stopped at the route stage's own gate: two GCells at the
-SRAM strip's lower edge stayed over capacity after global routing (setup
--18.3 ps and hold -10.3 ps at global route); run again by hand with 100
-congestion iterations, the route stage passed its gate. No layout, view, sign-off
-figure or record comes from these changes yet.
+runs/closure_run17.rst and runs/closure_run18.rst record the runs that
+found and closed these.
 
 ## Release 1.1
 
@@ -210,9 +215,8 @@ the ECO stage in `make signoff`, the hand-off views and their check
 composition, and the project's own checks, each seen to fail on a bad
 input (stack, strap share, SLVT share, floorplan targets and outline, wire
 layers, pad feed points, scan shift, reset from an unknown state, views,
-clock slew, cell composition). runs/signoff.csv is recorded
-from full run 13's final layout, which the release run built again, and
-signoff/pending is empty. Release 1.1: `make signoff` from a clean checkout
+clock slew, cell composition). runs/signoff.csv and the committed views
+are full run 18's (main), and signoff/pending is empty. Release 1.1: `make signoff` from a clean checkout
 of its commit ends SIGNOFF PASS with the three goals met, the record and
 release runs pass, the committed views equal those built, tb/ equals the
 locked testbench, and the release notes are in doc/release_notes.rst, with
@@ -236,56 +240,61 @@ and the cause of the ECO's stops on kept SE pins (a kept wire that ends on
 a boundary of the router's first iteration, not the changed cells).
 
 Release 1.2, open:
-- the electrical miss above (`net11164` at FF), which the ECO's slew
-  repair did not catch, for a cause not yet traced;
-- the views and runs/signoff.csv from the release candidate, the project's
-  own checks on it, the release run (`make signoff`, `--record`,
+- full run 16's electrical miss (`net11164` at FF) did not recur in full
+  run 18, whose ECO splits every net within 5% of the limit; why the
+  route moved that net's slew past the limit in run 16 is not traced;
+- the release candidate is full run 18's layout, with its views,
+  runs/signoff.csv and the project's own checks; still open are the
+  release run (`make signoff`, `--record`,
   `--release` from a clean checkout), the release notes, the integration
   notes' clock insertion and power, the worst paths, the pictures and the
   final table of release 1.1 against 1.2;
 - the project's clock report is not brought to sign-off's set of port
   registers and mean, because that would copy sign-off's port-skew check,
   which the project does not write; sign-off's own items are read instead;
-- the ECO still stops on kept SE pins (once in run 16's second round): the
+- the ECO still stops on kept pins (full run 18: twice in the first round
+  and twice in the third, each stop a new session of 6 to 26 minutes): the
   fix found (remove the wires of nets that end on a first-iteration
   boundary inside their own pin before each route) is not in the ECO;
 - the detailed route of release 1.1's tree with the M5 fix was stopped
   unfinished, so the fix is shown on the global route there and on run
   14's tree, where no short occurred with or without it;
-- scan-only hold buffers rose to 956 in full run 14 (release 1.1: 452);
-  run 16's count is not yet taken.
+- scan-only hold buffers rose to 956 in full run 14 and are 951 of 1,388
+  in full run 18 (release 1.1: 452 of 1,652).
 
 Changes after the RTL freeze, closed: the OVERFLOW change in the RTL with
-the testbench's three cases (function checks of sign-off pass), the
-`shift` mode's constraints that time `scan_en` (early sign-off and
-crossings pass on full run 17's placement and tree), the settle-window
-script with its bad input, and the documents' missing rules: throughput
-ceilings for small alternating waves (2/3 and 8/11 beats per cycle, from
-the writes each case needs), the ring node's gates as the exception to
-enables forced on in reset, and the rules for `ab_retire_seq_valid`, the
-event counters, COUNT waves, unnamed register bits, CLOSE_INFO and
-CLOSE_ADDR, ORDER, ring flit order, STATUS idle and FIRST_ERROR.
+the testbench's three cases, the `shift` mode's constraints that time
+`scan_en`, the ECO's `scan_en` branch into the ring domain, the
+settle-window script with its bad input and the window from the final
+layout in the integration notes, the route stage with 100 congestion
+iterations, all laid out in full run 18 and signed off (SIGNOFF PASS,
+record run); and the documents' missing rules: throughput ceilings for
+small alternating waves (2/3 and 8/11 beats per cycle, from the writes
+each case needs), the ring node's gates as the exception to enables forced
+on in reset, and the rules for `ab_retire_seq_valid`, the event counters,
+COUNT waves, unnamed register bits, CLOSE_INFO and CLOSE_ADDR, ORDER, ring
+flit order, STATUS idle and FIRST_ERROR.
 
 Changes after the RTL freeze, open:
-- the route stage's gate stopped full run 17 on two GCells at the SRAM
-  strip's lower edge after 30 congestion iterations; with 100 (now the
-  flow's limit) the router reached no overflow at its 64th and the gate
-  passed (setup +1.1 ps at global route), but no run of the committed
-  flow has gone past global routing;
-- the detailed route, ECO, views, sign-off and record of the changed RTL
-  and constraints, and the `scan_en` settle window on a finished layout;
-- `scan_en` reaches its 16,150 pins through a chain of 25 buffers that
-  the electrical repair built (2.27 ns at SS at the tree stage), not a
-  tree;
+- `scan_en` reaches its 15,870 core pins through a chain of buffers that
+  the electrical repair built (2.8 ns at SS on the final layout), not a
+  tree; only the ring registers have a branch of their own;
 - `scan_en`'s paths into the ring domain have a crossing's bound and no
-  hold check; the settle window gives their hold against `ring_clk`.
+  hold check; the settle window gives their hold against `ring_clk`;
+- the ECO's `scan_en` branch was added while full run 18's first ECO round
+  ran; the second and third rounds ran the committed script, and the
+  first round's code is unchanged, but no run has built the layout from
+  the committed flow in one go (runs/closure_run18.rst);
+- the session lines of the ECO time the `shift` mode at the functional
+  period, so they show `scan_en`'s core paths 2.2 ns short where sign-off,
+  at 10 ns, finds +299 ps as the mode's worst.
 
 Open in release 1.1 (none of these is a sign-off miss; release 1.2's flow
 takes up the second and the fourth):
 - its RTL sets OVERFLOW for waves that drop no record, and its
   constraints hold `scan_en` constant in both modes, so the `scan_en`
   budgets that its integration notes state are timed nowhere; both are
-  changed on main and not yet laid out;
+  changed on main and laid out in full run 18, not in a release;
 - a stopped detailed route names only the first pin without access that
   its router met, so the ECO's second round took five sessions, four of
   them stopped after 4 to 7 minutes each in the release run;
