@@ -178,3 +178,17 @@ domain, now +299.2 ps at SS. Clock network power (sign-off's figure)
 the stock rules. ``make checks`` passed (12 checks, the scan shift of all
 15,008 flops and the settle window among them). ``make cells``: 1,388 hold
 buffers, 951 of them only on scan inputs, none on SRAM inputs.
+
+A plain ``signoff run signoff/harbinger_oau.toml`` on the same layout, with
+runs/signoff.csv as the record run wrote it (committed unchanged in
+``8267435``), then compared the record too:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults
+
+``make checks-bad-inputs`` passed: every check failed on its bad input, as
+it must. Not run on this layout: ``make pictures``, ``make scan-hops``,
+the worst-path report and ``signoff run --release``; no release run from a
+clean checkout.

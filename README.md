@@ -42,7 +42,12 @@ layout, with its views committed, ended
 
     SIGNOFF PASS harbinger_oau: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-and wrote runs/signoff.csv. No release run from a clean
+and wrote runs/signoff.csv; a plain `signoff run` on the same layout,
+with that file in place (committed unchanged in `8267435`), then ended
+
+    SIGNOFF PASS harbinger_oau: 30 passed; not applicable: frozen, antenna, levels, faults
+
+No release run from a clean
 checkout has been made of main, so release 1.1 stays the signed-off
 release and the target table below stays release 1.1's; full run 18's
 figures are in the release 1.2 table. The committed views and
