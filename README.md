@@ -57,11 +57,14 @@ changes after the RTL freeze mend, and is built from its own commit
 
 ## Release 1.2 (in progress)
 
-Release 1.2 rebuilds the clock network for power and keeps everything else
-of release 1.1: the RTL at `1488805`, the outline, pins, grid and
-placement, the scan chains in tree order and the ECO. The measurement that
-started it (`make clock-power`, runs/clock_power_release_1_1.rpt) put
-9.12 mW of release 1.1's power in 4,564 clock cells, 3.66 mW of it in 448
+Release 1.2 rebuilds the clock network for power, keeps release 1.1's
+outline, pins, grid and placement and its scan chains in tree order, and
+takes in the changes after the RTL freeze (below): the RTL of `e017e56`,
+the `shift` mode's constraints that time `scan_en`, and the ECO's
+`scan_en` branch and its split of nets within 5% of the slew limit. The
+measurement that started it (`make clock-power`,
+runs/clock_power_release_1_1.rpt) put 9.12 mW of release 1.1's power in
+4,564 clock cells, 3.66 mW of it in 448
 BUFx12 leaf buffers and 1.71 mW in the BUFx12 trees below the gates. The
 new tree (the specification, Clock tree) hangs every register on one leaf
 driver, its clock gate or a BUFx4f, of at most 20 registers within a box
@@ -294,8 +297,9 @@ Changes after the RTL freeze, open:
   period, so they show `scan_en`'s core paths 2.2 ns short where sign-off,
   at 10 ns, finds +299 ps as the mode's worst.
 
-Open in release 1.1 (none of these is a sign-off miss; release 1.2's flow
-takes up the second and the fourth):
+Open in release 1.1 (none of these is a sign-off miss; release 1.2 takes
+up the OVERFLOW and `scan_en` faults, the M5 tracks over the SRAMs and the
+port registers' spread):
 - its RTL sets OVERFLOW for waves that drop no record, and its
   constraints hold `scan_en` constant in both modes, so the `scan_en`
   budgets that its integration notes state are timed nowhere; both are
